@@ -1,105 +1,364 @@
-# Routed hold ECO: delay cells at the failing data pins, timed on sign-off's parasitics
+# Routed hold ECO: delay cells on the nets that feed the failing data pins, timed one corner a session
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
-# Database and constraints
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-log_cmd read_db $::env(ECO_DATABASE)
-log_cmd remove_fillers
-log_cmd read_sdc $::env(ECO_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(FASTROUTE_TCL)
-set_propagated_clock [all_clocks]
-
-# Parasitics
-# Each corner reads its own extraction, as sign-off does. The nets that the ECO builds have none
-# until the final extraction.
-foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner $::env(ECO_SPEF_$corner)
+# One corner a session
+# The constraints pick the input budgets' reference register from the clock arrivals of the
+# corners loaded, and with both loaded they read the stream inputs 2.2 ps worse at FF than
+# sign-off does. Each step therefore loads one corner, as sign-off does.
+set step $::env(ECO_STEP)
+set timing_corner $::env(CORNERS)
+if {[llength $timing_corner] != 1} {
+  error "ECO: step $step needs one corner, not $timing_corner"
 }
-report_worst_slack -min -digits 2
-report_worst_slack -max -digits 2
-report_tns -digits 2
-
-# Delay cells
-source [file join [file dirname [info script]] free_hold_cells.tcl]
-set delay_cells $::env(ECO_DELAY_CELLS)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 
-proc endpoint_slack {pin delay} {
-  set path [find_timing_paths -to $pin -path_delay $delay -group_path_count 1]
-  if {$path eq ""} {
-    error "ECO: no $delay path to [get_full_name $pin]"
-  }
-  return [get_property $path slack]
+# Database, parasitics and constraints
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+if {$step eq "check"} {
+  log_cmd read_db $::env(RESULTS_DIR)/6_final.odb
+  set spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  log_cmd read_db $::env(ECO_DATABASE)
+  log_cmd remove_fillers
+  set spef $::env(ECO_SPEF)
 }
-
-# Endpoints below the margin
-# The flow's constraints, with both corners loaded, time the stream inputs against another
-# reference register than sign-off does at FF. On the rebuild of run P7 that read them 2.2 ps
-# worse, which only adds to the margin.
-set block [ord::get_db_block]
-log_cmd global_route -start_incremental
-set endpoints {}
-foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                -slack_max $hold_margin] {
-  lappend endpoints [get_property $path endpoint]
-}
-puts "ECO: [llength $endpoints] hold endpoints below $hold_margin ps"
-if {[llength $endpoints] == 0} {
-  error "ECO: no hold endpoint to repair"
-}
-
-# One delay cell a pin
-# Each pin gets the smallest delay cell that brings its hold slack to the margin. A cell that
-# takes its setup slack below the setup margin is stepped back, and the pin keeps the largest
-# cell that setup allows.
-set data_pins {}
-foreach pin [all_registers -data_pins] {
-  dict set data_pins [get_full_name $pin] 1
-}
-set new_cells {}
-foreach pin $endpoints {
-  set pin_name [get_full_name $pin]
-  if {![dict exists $data_pins $pin_name]} {
-    error "ECO: $pin_name is not a register input"
-  }
-  set before [endpoint_slack $pin min]
-  # The tool appends a number to both names.
-  set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin \
-              -buffer_name eco_hold_ -net_name eco_hold_net_]
-  set chosen ""
-  foreach master $delay_cells {
-    replace_cell $cell $master
-    if {[endpoint_slack $pin max] < $setup_margin} {
-      break
-    }
-    set chosen $master
-    if {[endpoint_slack $pin min] >= $hold_margin} {
-      break
-    }
-  }
-  if {$chosen eq ""} {
-    error "ECO: $pin_name has no room for a delay cell at setup"
-  }
-  replace_cell $cell $chosen
-  lappend new_cells [sta::sta_to_db_inst $cell]
-  set after [endpoint_slack $pin min]
-  puts [format "ECO: %-60s %-20s hold %6.2f -> %6.2f ps, setup %7.2f ps" $pin_name $chosen \
-          $before $after [endpoint_slack $pin max]]
-  if {$after < 0} {
-    error "ECO: $pin_name still misses hold with $chosen"
+foreach file [list $spef $::env(LEVEL_SDC_FILE)] {
+  if {![file exists $file]} {
+    error "ECO: $file is missing"
   }
 }
+# Parasitics go in ahead of the constraints, since the budgets follow the extracted clock arrivals,
+# and again after them, as in sign-off.
+log_cmd read_spef $spef
+set ::env(SDC_MODE) func
+set ::env(SDC_ROLE) [dict get {WC slow BC fast} $timing_corner]
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC_FILE)
+set_propagated_clock [all_clocks]
+log_cmd read_spef $spef
 report_worst_slack -min -digits 2
 report_worst_slack -max -digits 2
-report_tns -digits 2
+set block [ord::get_db_block]
+
+# One path a group, so the worst of them
+proc worst_slack {delay args} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args]
+  if {![llength $paths]} {
+    error "ECO: no $delay path $args"
+  }
+  return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+}
+
+proc read_lines {name} {
+  if {![file exists $name]} {
+    error "ECO: $name is missing"
+  }
+  set file [open $name]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  return $lines
+}
+
+# Final check
+# The routed ECO is timed on its own extraction: every endpoint holds the margin at FF, and setup
+# and hold meet at both corners.
+if {$step eq "check"} {
+  set hold [worst_slack min]
+  set setup [worst_slack max]
+  set short [llength [find_timing_paths -path_delay min -group_path_count 100000 \
+                        -endpoint_path_count 1 -slack_max $hold_margin]]
+  puts [format "ECO: %s hold %.2f ps, setup %.2f ps, %d endpoints below the %s ps hold margin" \
+          $timing_corner $hold $setup $short $hold_margin]
+  if {$setup < 0 || $hold < 0 || ($timing_corner eq "BC" && $hold < $hold_margin)} {
+    report_checks -path_delay min_max -format full_clock_expanded -digits 2
+    error "ECO: the routed ECO misses timing at $timing_corner"
+  }
+  exit
+}
+
+# Setup room at SS
+# The worst setup slack through each driver and data pin goes to the hold step.
+if {$step eq "slack"} {
+  set file [open $::env(ECO_SETUP_FILE) w]
+  puts $file "worst [worst_slack max]"
+  foreach pins [list [get_pins -hierarchical -filter "direction == output" *] [all_registers -data_pins]] {
+    foreach pin $pins {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack]} {
+        puts $file [list [get_full_name $pin] $slack]
+      }
+    }
+  }
+  close $file
+  exit
+}
+
+source [file join [file dirname [info script]] free_hold_cells.tcl]
+set delay_cells $::env(ECO_DELAY_CELLS)
+
+# Delay cells at FF
+# Each endpoint below the margin offers every net on its worst path, from the first driver after
+# the input to its own data pin. A cell on a net delays every path through it, so the net that
+# covers the most endpoints is taken first, if its setup slack at SS keeps the cell's delay (the
+# FF need times ECO_SLOW_RATIO) above the setup margin. The smallest cell that lifts every covered
+# endpoint to the hold margin is kept, and rounds repeat while endpoints remain below it. The ratio
+# is only an estimate: the verify step times each cell at SS, and a net whose cell takes setup
+# below the margin is refused here the next time.
+set setup_lines [read_lines $::env(ECO_SETUP_FILE)]
+set setup_floor $setup_margin
+if {$step eq "hold"} {
+  set setup_slack {}
+  foreach line [lrange $setup_lines 1 end] {
+    dict set setup_slack {*}$line
+  }
+  set refused {}
+  if {[file exists $::env(ECO_REFUSED_FILE)]} {
+    set refused [read_lines $::env(ECO_REFUSED_FILE)]
+  }
+  set ratio $::env(ECO_SLOW_RATIO)
+  set edits {}
+
+  for {set round 1} {1} {incr round} {
+    set short {}
+    set paths {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $hold_margin] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      dict set short $endpoint [get_property $path slack]
+      dict set paths $endpoint [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
+    }
+    puts "ECO: round $round, [dict size $short] endpoints below $hold_margin ps at FF"
+    if {[dict size $short] == 0} {
+      break
+    }
+    if {$round > 3} {
+      error "ECO: [dict size $short] endpoints still below the hold margin after three rounds"
+    }
+
+    # Candidate nets by their driver, or the data pin itself for a cell in front of one pin
+    set covers {}
+    dict for {endpoint points} $paths {
+      foreach name $points {
+        set pin [get_pins -quiet $name]
+        if {$pin ne "" && [get_property $pin direction] eq "output"
+            && [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]] == 0} {
+          dict lappend covers "driver $name" $endpoint
+        }
+      }
+      dict lappend covers "load $endpoint" $endpoint
+    }
+
+    set left [dict keys $short]
+    while {[llength $left]} {
+      set best ""
+      dict for {candidate endpoints} $covers {
+        set endpoints [lmap endpoint $endpoints {expr {$endpoint in $left ? $endpoint : [continue]}}]
+        if {![llength $endpoints]} {
+          continue
+        }
+        set need [expr {$hold_margin - [tcl::mathfunc::min {*}[lmap endpoint $endpoints {dict get $short $endpoint}]]}]
+        set pin_name [lindex $candidate 1]
+        if {![dict exists $setup_slack $pin_name] || $pin_name in $refused} {
+          continue
+        }
+        set room [expr {[dict get $setup_slack $pin_name] - $setup_floor - $ratio * $need}]
+        if {$room < 0} {
+          continue
+        }
+        set rank [list [llength $endpoints] $room]
+        if {$best eq "" || [lindex $rank 0] > [lindex $best_rank 0]
+            || ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] > [lindex $best_rank 1])} {
+          set best $candidate
+          set best_rank $rank
+          set best_endpoints $endpoints
+        }
+      }
+      if {$best eq ""} {
+        error "ECO: no net on the hold paths to [lindex $left 0] has setup room for a delay cell"
+      }
+
+      lassign $best kind pin_name
+      if {$kind eq "driver"} {
+        set loads [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] \
+                               -filter "direction == input"] {get_full_name $pin}]
+        set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -net [get_nets -of_objects [get_pins $pin_name]] \
+                    -buffer_name eco_hold_ -net_name eco_hold_net_]
+      } else {
+        set loads [list $pin_name]
+        set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $pin_name] \
+                    -buffer_name eco_hold_ -net_name eco_hold_net_]
+      }
+      set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+      set before [tcl::mathfunc::min {*}[lmap endpoint $best_endpoints {dict get $short $endpoint}]]
+
+      # Smallest cell that reaches the margin on the paths through it
+      set chosen ""
+      foreach master $delay_cells {
+        replace_cell $cell $master
+        set after [tcl::mathfunc::min {*}[lmap endpoint $best_endpoints {
+          worst_slack min -through $output -to [get_pins $endpoint]
+        }]]
+        if {$after >= $hold_margin} {
+          set chosen $master
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        error "ECO: [lindex $delay_cells end] on $pin_name leaves its endpoints at $after ps at FF"
+      }
+      set added [expr {$after - $before}]
+      set room [expr {[dict get $setup_slack $pin_name] - $setup_floor - $ratio * $added}]
+      puts [format "ECO: %-9s %-52s %-20s %2d endpoints, hold %6.2f -> %6.2f ps, SS setup %7.2f ps, room %6.2f ps" \
+              $kind $pin_name $chosen [llength $best_endpoints] $before $after \
+              [dict get $setup_slack $pin_name] $room]
+      lappend edits [list $kind $pin_name $chosen $loads [get_full_name $cell] \
+                       [get_full_name [get_nets -of_objects $output]]]
+      set left [lmap endpoint $left {expr {$endpoint in $best_endpoints ? [continue] : $endpoint}}]
+    }
+  }
+  if {![llength $edits]} {
+    error "ECO: no hold endpoint to repair"
+  }
+  report_worst_slack -min -digits 2
+  report_worst_slack -max -digits 2
+  set file [open $::env(ECO_EDITS_FILE) w]
+  puts $file [join $edits "\n"]
+  close $file
+  puts "ECO: [llength $edits] delay cells"
+  exit
+}
+
+if {$step ni {verify edit}} {
+  error "ECO: unknown step $step"
+}
+
+# Room for the new cells
+# Each cell goes to the nearest point, from the middle of its driver and loads, where the rows within
+# ECO_ROOM_WINDOW um are at most ECO_ROOM_DENSITY full. E1's cells were legalized into the densest
+# part of the intake, and the router left shorts on their nets there.
+set bin [$block micronsToDbu 0.54]
+set occupied {}
+set rows {}
+proc add_area {map_name box_list} {
+  upvar 1 $map_name map bin bin
+  lassign $box_list x0 y0 x1 y1
+  for {set i [expr {$x0 / $bin}]} {$i <= ($x1 - 1) / $bin} {incr i} {
+    for {set j [expr {$y0 / $bin}]} {$j <= ($y1 - 1) / $bin} {incr j} {
+      set width [expr {min($x1, ($i + 1) * $bin) - max($x0, $i * $bin)}]
+      set height [expr {min($y1, ($j + 1) * $bin) - max($y0, $j * $bin)}]
+      if {$width > 0 && $height > 0} {
+        dict incr map $i,$j [expr {$width * $height}]
+      }
+    }
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  add_area rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  add_area occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set reach [expr {int(ceil([$block micronsToDbu $::env(ECO_ROOM_WINDOW)] / 2.0 / $bin))}]
+proc density {i j} {
+  upvar 1 occupied occupied rows rows reach reach
+  set used 0
+  set area 0
+  for {set a [expr {$i - $reach}]} {$a <= $i + $reach} {incr a} {
+    for {set b [expr {$j - $reach}]} {$b <= $j + $reach} {incr b} {
+      if {[dict exists $rows $a,$b]} {
+        incr area [dict get $rows $a,$b]
+        if {[dict exists $occupied $a,$b]} {
+          incr used [dict get $occupied $a,$b]
+        }
+      }
+    }
+  }
+  return [expr {$area == 0 ? 1.0 : double($used) / $area}]
+}
+
+# Edits
+if {$step eq "edit"} {
+  log_cmd global_route -start_incremental
+}
+set new_cells {}
+set refused {}
+set search [expr {int(ceil([$block micronsToDbu 6.0] / double($bin)))}]
+foreach edit [read_lines $::env(ECO_EDITS_FILE)] {
+  lassign $edit kind pin_name master loads cell_name net_name
+  set points [lmap name [concat [list $pin_name] $loads] {
+    set box [[[sta::sta_to_db_pin [get_pins $name]] getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  set i0 [expr {$x / $bin}]
+  set j0 [expr {$y / $bin}]
+  set place ""
+  set emptiest ""
+  for {set i [expr {$i0 - $search}]} {$i <= $i0 + $search} {incr i} {
+    for {set j [expr {$j0 - $search}]} {$j <= $j0 + $search} {incr j} {
+      set full [density $i $j]
+      set distance [expr {hypot($i - $i0, $j - $j0)}]
+      if {$full <= $::env(ECO_ROOM_DENSITY) && ($place eq "" || $distance < [lindex $place 2])} {
+        set place [list $i $j $distance $full]
+      }
+      if {$emptiest eq "" || $full < [lindex $emptiest 3]} {
+        set emptiest [list $i $j $distance $full]
+      }
+    }
+  }
+  if {$place eq ""} {
+    set place $emptiest
+  }
+  lassign $place i j distance full
+  set location [list [$block dbuToMicrons [expr {$i * $bin + $bin / 2}]] [$block dbuToMicrons [expr {$j * $bin + $bin / 2}]]]
+  if {$kind eq "driver"} {
+    set cell [insert_buffer -buffer_cell $master -net [get_nets -of_objects [get_pins $pin_name]] \
+                -location $location -buffer_name eco_hold_ -net_name eco_hold_net_]
+  } else {
+    set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $pin_name] \
+                -location $location -buffer_name eco_hold_ -net_name eco_hold_net_]
+  }
+  set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+  if {[get_full_name $cell] ne $cell_name || [get_full_name [get_nets -of_objects $output]] ne $net_name} {
+    error "ECO: the edit on $pin_name made [get_full_name $cell], where the hold step made $cell_name"
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  lappend new_cells $inst
+  set box [$inst getBBox]
+  add_area occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set setup [worst_slack max -through $output]
+  puts [format "ECO: %-14s %-20s at %s um, %.2f um from the middle of its pins, rows %.0f%% full, SS setup %.2f ps" \
+          $cell_name $master $location [expr {$distance * 0.54}] [expr {$full * 100}] $setup]
+  if {$setup < $setup_floor} {
+    lappend refused $pin_name
+  }
+}
+report_worst_slack -max -digits 2
+
+# The verify step hands the nets whose cell takes setup below the margin back to the hold step.
+if {$step eq "verify"} {
+  set file [open $::env(ECO_REFUSED_FILE) a]
+  foreach pin_name $refused {
+    puts $file $pin_name
+  }
+  close $file
+  puts "ECO: [llength $refused] nets refused for setup at SS"
+  exit
+}
+set setup [worst_slack max]
+if {$setup < $setup_margin} {
+  error "ECO: setup at SS falls to $setup ps with the delay cells"
+}
 
 # Legalization
-# Every other cell is locked, so that only the delay cells move, and gets its own status back.
-set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set_placement_padding -global -left $pad -right $pad
+# Every other cell is locked, so that only the delay cells move, and gets its own status back. The
+# delay cells keep a site free on both sides for the router's pin access.
+set_placement_padding -instances [lmap inst $new_cells {$inst getName}] -left 1 -right 1
 foreach inst [$block getInsts] {
   set status([$inst getName]) [$inst getPlacementStatus]
   if {$inst ni $new_cells} {
@@ -128,15 +387,15 @@ foreach inst $new_cells {
 # Wires left in place over a new cell would block its pins, since the router keeps every net that
 # it does not route as it is. Signal nets with M1 or M2 shapes over the new cells are rerouted too.
 set halo [$block micronsToDbu 0.2]
-set bin [$block micronsToDbu 2]
+set grid [$block micronsToDbu 2]
 set areas {}
 foreach inst $new_cells {
   set box [$inst getBBox]
   set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
               [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   lassign $area x0 y0 x1 y1
-  for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
-    for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+  for {set i [expr {$x0 / $grid}]} {$i <= $x1 / $grid} {incr i} {
+    for {set j [expr {$y0 / $grid}]} {$j <= $y1 / $grid} {incr j} {
       dict lappend areas $i,$j $area
     }
   }
@@ -144,7 +403,7 @@ foreach inst $new_cells {
 set crossing 0
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
-set step [odb::dbWirePathShape]
+set segment [odb::dbWirePathShape]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $reroute [$net getName]]} {
@@ -153,8 +412,8 @@ foreach net [$block getNets] {
   $paths begin $wire
   set hit 0
   while {!$hit && [$paths getNextPath $path]} {
-    while {!$hit && [$paths getNextShape $step]} {
-      set shape [odb::dbWirePathShape_shape_get $step]
+    while {!$hit && [$paths getNextShape $segment]} {
+      set shape [odb::dbWirePathShape_shape_get $segment]
       if {[$shape isVia]} {
         set via [$shape getTechVia]
         if {$via eq "NULL"} {
@@ -171,8 +430,8 @@ foreach net [$block getNets] {
       set sy0 [$shape yMin]
       set sx1 [$shape xMax]
       set sy1 [$shape yMax]
-      for {set i [expr {$sx0 / $bin}]} {!$hit && $i <= $sx1 / $bin} {incr i} {
-        for {set j [expr {$sy0 / $bin}]} {!$hit && $j <= $sy1 / $bin} {incr j} {
+      for {set i [expr {$sx0 / $grid}]} {!$hit && $i <= $sx1 / $grid} {incr i} {
+        for {set j [expr {$sy0 / $grid}]} {!$hit && $j <= $sy1 / $grid} {incr j} {
           if {![dict exists $areas $i,$j]} {
             continue
           }
@@ -202,95 +461,83 @@ dict for {name net} $reroute {
 
 # Global routing
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
-      && [$net getITermCount] + [$net getBTermCount] > 1 && ![dict exists $reroute [$net getName]]} {
-    puts "ECO: [$net getName] lost its wire in global routing and is rerouted"
-    dict set reroute [$net getName] $net
-  }
-}
-
-# The detailed router routes every net that has guides, and a routed database keeps the guides of
-# all its nets. Only the nets to reroute keep theirs, or the router would route the block again.
-# Their guides are kept aside for the retry below.
-set guides {}
-foreach net [$block getNets] {
-  if {![dict exists $reroute [$net getName]]} {
-    dict set guides [$net getName] [lmap guide [$net getGuides] {
-      list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
-    }]
-    $net clearGuides
-  }
-}
 
 # Detailed routing
-# Around markers the router also rips up nets that it was not given, and it stops with DRT-1231
-# where such a net has a pin without an access point. Those nets get their wires destroyed and
-# their guides back, and the router runs again.
+# Every net keeps its guides, and the router routes the nets that have none of their wires left. It
+# can stop with DRT-1231 on a pin of a net that was not touched, or leave markers. The nets named
+# there lose their wires too, and the router runs again. After ECO_ROUTE_ATTEMPTS such runs every
+# signal wire is destroyed, the guides are kept, and the block is routed once more.
 set markers $::env(REPORTS_DIR)/eco_route_drc.rpt
 set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {log_cmd detailed_route -output_drc $markers -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-                 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -drc_report_iter_step 1 -verbose 1} message]} {
-    break
-  }
-  set file [open $log]
-  set text [read $file]
-  close $file
-  set added 0
-  foreach {line pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+proc destroy_wires {nets} {
+  upvar 1 reroute reroute
+  set count 0
+  foreach net $nets {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
       continue
     }
-    set net [$iterm getNet]
-    if {[dict exists $reroute [$net getName]]} {
-      continue
-    }
-    puts "ECO: [$net getName] on $pin_name is rerouted"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    foreach guide [dict get $guides [$net getName]] {
-      odb::dbGuide_create $net {*}$guide
+    if {![dict exists $reroute [$net getName]]} {
+      dict set reroute [$net getName] $net
+      incr count
     }
-    dict set reroute [$net getName] $net
-    incr added
   }
-  if {$added == 0 || $attempt == 3} {
-    error "ECO: detailed routing failed: $message"
+  return $count
+}
+set attempts $::env(ECO_ROUTE_ATTEMPTS)
+set count -1
+for {set attempt 1} {$attempt <= $attempts + 1} {incr attempt} {
+  if {$attempt > $attempts} {
+    puts "ECO: attempt $attempt destroys every signal wire and keeps the guides"
+    destroy_wires [$block getNets]
   }
+  file delete $markers
+  set start [clock seconds]
+  set failed [catch {log_cmd detailed_route -output_drc $markers -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+                       -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -drc_report_iter_step 1 -verbose 1} message]
+  set nets {}
+  if {$failed} {
+    set file [open $log]
+    set text "[read $file]\n$message"
+    close $file
+    foreach {line pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    if {![llength $nets]} {
+      error "ECO: detailed routing failed: $message"
+    }
+    puts "ECO: attempt $attempt stopped after [expr {[clock seconds] - $start}] s: $message"
+  } else {
+    if {![file exists $markers]} {
+      error "ECO: the router wrote no $markers"
+    }
+    set file [open $markers]
+    set text [read $file]
+    close $file
+    set count [regexp -all -line {^\s*violation type:} $text]
+    foreach source [regexp -all -inline {net:\S+} $text] {
+      lappend nets [$block findNet [string range $source 4 end]]
+    }
+    puts "ECO: attempt $attempt took [expr {[clock seconds] - $start}] s and left $count markers"
+    if {$count == 0} {
+      break
+    }
+  }
+  puts "ECO: [destroy_wires [lsort -unique $nets]] more nets lose their wires"
+}
+if {$count != 0} {
+  error "ECO: detailed routing left markers, see $markers"
 }
 write_db $::env(RESULTS_DIR)/eco_routed.odb
 if {![design_is_routed -verbose]} {
   error "ECO: unrouted nets"
 }
-
-# Markers on the rerouted nets fail the ECO. Others stand between wires that were left as routed.
-set own 0
-set other 0
-set report [open $markers]
-foreach line [split [read $report] "\n"] {
-  if {![regexp {^\s*srcs:} $line]} {
-    continue
-  }
-  set rerouted 0
-  foreach source [regexp -all -inline {net:\S+} $line] {
-    if {[dict exists $reroute [string range $source 4 end]]} {
-      set rerouted 1
-    }
-  }
-  if {$rerouted} {
-    incr own
-  } else {
-    incr other
-  }
-}
-close $report
-puts "ECO: $own router markers on rerouted nets, $other elsewhere"
-if {$own > 0} {
-  error "ECO: $own router markers on rerouted nets, see $markers"
-}
+puts "ECO: [dict size $reroute] nets rerouted"
 
 # Fill and supplies
 log_cmd filler_placement $::env(FILL_CELLS)
@@ -299,4 +546,3 @@ global_connect
 
 # Results
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
