@@ -33,3 +33,50 @@ Detailed routing began above run T8 and stood below it after its second and thir
 The run was stopped after iteration two to keep the session's end, before the router's first
 report of marker positions (after iteration five), so whether the square on the table's north
 edge has cleared was not seen. The next session continues the route from this floorplan.
+
+Detailed route resumed
+----------------------
+
+The detailed route was started again from T9's global-routing database, on 12 threads, with the
+router's marker report written after every iteration (``-drc_report_iter_step 1``, which changes
+only the reports). Its first three iterations repeated the stopped run's counts exactly, and it
+then fell far below run T8:
+
+.. code-block:: text
+
+   T9  26616 9725 9258 3080 1830 1371 1179 945 766 640 433 311 237 128 114 70 56 56 55 55 55
+       19 18 18 18 16 16 16 15 15 10 ... 7 8 8 (iteration 42)
+   T8  24763 11275 11038 6859 6519 6261
+
+The square on the table's north edge cleared: after iteration three no 12 um square there held
+more than 190 markers, and after iteration five 1,215 of the 1,371 markers lay in the spine's
+north-west corner instead (x = 144 to 168 um, y = 180 to 204 um, ``runs/sheki_eq_markers_t9.png``),
+in front of the north-west partition's top spine pins and 10 to 34 um south of the notch. There
+the sums' adders and the solve's reciprocal stood at 71 to 83% in 6 um squares, with up to 6.3
+cells a square micron, and the notch closes every layer to the north.
+
+From iteration 22 on, 15 to 18 markers stayed put, and at iteration 42 there were 8:
+
+.. code-block:: text
+
+   Metal Spacing  M3  (148.4250,188.4430)  net:net3051 net:VSS
+   Short          M4  (152.8400,198.4380)  net:_05950_ net:VDD
+   Metal Spacing  M4  (139.9680,0.0480)    net:scan_out[4] inst:u_port1
+   Metal Spacing  M4  (195.2150,0.0480)    net:scan_in[11] inst:u_port3
+   Short          M6  (139.9090,121.4240)  inst:u_port1 net:sp_m_lo_re\[59\]
+
+They are of three kinds. Spacings and shorts to the grid's M2 to M5 via stacks in the north-west
+corner (the straps' x positions, 2.16 um apart). Two spine pins that the pin placer set on the
+last M5 tracks of the spine's south edge, 12 nm and 60 nm from a partition's edge, where the
+router's M4 access touches the partition. And one access to a partition pin beside the
+partition's own M6 strap. The last two kinds are fixed shapes that no iteration can move.
+
+The stubborn-tile iterations then slowed to 26 minutes each, and the route was still running at
+the session's end, so T9 has no routed database yet. The route stage now carries a repair for
+what its iterations leave (``flow/sheki_eq/route_repair.tcl``): it moves such pins to a free
+track at least 0.5 um off the partition, reroutes the marker nets and the nets of the cells within
+1 um of each marker, and fails when markers remain. It has not yet run on the top. On the
+partition, with one invented marker as input, it rerouted 15 nets, went past two DRT-1231 stops by
+taking out the named nets' wires, and stood at 59 markers after two iterations when it was
+stopped, so the partition's routed ECO trouble (runs E1 and E2) can meet it too. It fails on an
+unparsed line of the marker report, as seen on a report with one bad line.

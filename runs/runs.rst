@@ -181,11 +181,31 @@ routing overflow and DRC the router's violation count; both stay "not run" until
      - 49 delay cells added
    * - T9
      - ``sheki_eq``
-     - detailed route, stopped at iteration three
+     - detailed route, resumed from global routing, still in iteration 43 at the session's end
      - +2.5 (global route, after repair)
      - not read
      - not read
      - +10.0 (global route, after repair, worst of both corners)
      - 0
-     - 9,258 (iteration three)
+     - 8 (iteration 42)
      - not read
+   * - E2
+     - ``eq_port``
+     - routed hold ECO, stopped in its fallback route
+     - +10.5 (ECO session, unrouted)
+     - not read
+     - not read
+     - +5.9 (ECO session, unrouted)
+     - not read
+     - 156 (third route), 7,877 (fallback, first iteration)
+     - 10 delay cells added
+   * - T10
+     - ``sheki_eq``
+     - global route (probe, apron south of the notch, not committed)
+     - +0.0 (global route, after repair)
+     - not read
+     - not read
+     - +4.4 (global route, after repair, worst of both corners)
+     - 0
+     - not run
+     - 468,426 um global-routing wirelength (T9 428,423 um)

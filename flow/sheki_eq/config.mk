@@ -125,6 +125,12 @@ export PLACED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_layers.tcl
+# Markers that the router's iterations leave are repaired in the same stage (route_repair.tcl):
+# pins move at least PIN_EDGE_CLEARANCE um off a partition's edge, and the nets of the cells within
+# REPAIR_HALO um of a marker are routed again.
+export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_repair.tcl
+export PIN_EDGE_CLEARANCE = 0.5
+export REPAIR_HALO = 1.0
 
 # Final report and layout
 # The flow's own drop analysis is off, as in the partition: sign-off's grid and ir checks judge
@@ -143,6 +149,7 @@ $(TOP_RESULTS)/2_2_floorplan_macro.odb: $(LEVEL_DIR)/floorplan.tcl $(LEVEL_DIR)/
 $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(LEVEL_DIR)/pdn.tcl $(LEVEL_DIR)/notch_straps.tcl
 $(TOP_RESULTS)/3_2_place_iop.odb: $(LEVEL_DIR)/pins.tcl
 $(TOP_RESULTS)/5_1_grt.odb: $(LEVEL_DIR)/grt_layers.tcl
+$(TOP_RESULTS)/5_2_route.odb: $(LEVEL_DIR)/route_repair.tcl
 $(TOP_RESULTS)/3_3_place_gp.odb: $(COMMON_DIR)/scan_stitch.tcl
 $(TOP_RESULTS)/3_5_place_dp.odb: $(LEVEL_DIR)/release_region.tcl $(LEVEL_DIR)/repair_placed.tcl
 $(TOP_RESULTS)/4_1_cts.odb: $(LEVEL_DIR)/clock_trunk.tcl $(LEVEL_DIR)/post_cts.tcl $(LEVEL_DIR)/clock_balance.tcl \

@@ -1,0 +1,237 @@
+# Repair of the markers that the detailed router leaves
+#
+# Run T9's route ended its 64 iterations with 15 markers that its later iterations no longer
+# moved: two spine pins that the pin placer set on the last M5 tracks beside a partition's edge,
+# one access to a partition pin that sits against the partition's own M6 strap, and eleven
+# spacings to the power grid's M2 to M5 via stacks in the spine's north-west corner. The pins
+# move to the nearest free track at least PIN_EDGE_CLEARANCE from the partition, the wires of
+# every signal net under a marker and of the cells' nets around it are taken out, and the router
+# routes them again from the guides. The stage fails when markers remain.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+
+# Markers of a router report: a list of {type layer x0 y0 x1 y1 sources}
+proc read_markers { file } {
+  set markers {}
+  set stream [open $file]
+  set type ""
+  set sources ""
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^violation type: (.*)$} $line -> type] } {
+      set sources ""
+    } elseif { [regexp {^\s*srcs: (.*)$} $line -> sources] } {
+    } elseif { [regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer] } {
+      lappend markers [list $type $layer $x0 $y0 $x1 $y1 $sources]
+    } elseif { [string trim $line] ne "" } {
+      close $stream
+      utl::error FLW 931 "route repair: unparsed line in $file: $line"
+    }
+  }
+  close $stream
+  return $markers
+}
+
+# The database's name of a net in a report, whose brackets the router escapes
+proc report_net { name } {
+  return [string map {"\\\[" "\[" "\\\]" "\]"} $name]
+}
+
+set markers [read_markers $report]
+utl::info FLW 932 "route repair: [llength $markers] markers after the detailed route"
+if { [llength $markers] == 0 } {
+  return
+}
+file copy -force $report $::env(REPORTS_DIR)/5_route_drc_main.rpt
+global_route -start_incremental
+
+# Pins beside a partition
+# A top pin under a marker with a partition moves along its edge, away from the partition, to the
+# nearest track whose neighbours carry no other pin.
+set clearance [expr {round($::env(PIN_EDGE_CLEARANCE) * $dbu)}]
+set partitions {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend partitions $inst
+  }
+}
+set pin_boxes {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend pin_boxes [list [$bterm getName] [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+}
+set moved_nets {}
+foreach marker $markers {
+  lassign $marker type layer x0 y0 x1 y1 sources
+  set pin_names {}
+  set touches_partition 0
+  foreach source $sources {
+    if { [regexp {^net:(.*)$} $source -> name] } {
+      set bterm [$block findBTerm [report_net $name]]
+      if { $bterm ne "NULL" } {
+        lappend pin_names [$bterm getName]
+      }
+    } elseif { [regexp {^inst:(.*)$} $source -> name] } {
+      set inst [$block findInst $name]
+      if { $inst ne "NULL" && [[$inst getMaster] isBlock] } {
+        set touches_partition 1
+      }
+    }
+  }
+  if { !$touches_partition } {
+    continue
+  }
+  foreach name $pin_names {
+    if { [lsearch -exact $moved_nets $name] >= 0 } {
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set pin_layer [[$box getTechLayer] getName]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    if { [$box yMin] != [[$block getDieArea] yMin] } {
+      utl::error FLW 933 "route repair: $name is not on the south edge, which is the only edge handled"
+    }
+    set pitch [[$box getTechLayer] getPitch]
+    # direction away from the nearest partition edge
+    set nearest ""
+    set distance 1e12
+    foreach inst $partitions {
+      set inst_box [$inst getBBox]
+      foreach edge [list [$inst_box xMin] [$inst_box xMax]] {
+        set gap [expr {abs(([$box xMin] + [$box xMax]) / 2 - $edge)}]
+        if { $gap < $distance } {
+          set distance $gap
+          set nearest $edge
+        }
+      }
+    }
+    set step [expr {([$box xMin] + [$box xMax]) / 2 > $nearest ? $pitch : -$pitch}]
+    set x [$box xMin]
+    set found 0
+    for { set count 0 } { $count < 200 } { incr count } {
+      set x [expr {$x + $step}]
+      set centre [expr {$x + $width / 2}]
+      if { abs($centre - $nearest) < $clearance } {
+        continue
+      }
+      set free 1
+      foreach other $pin_boxes {
+        lassign $other other_name other_x0 other_x1 other_y0 other_y1
+        if { $other_name ne $name && $other_y0 == [$box yMin] && \
+               $other_x1 > $x - $pitch && $other_x0 < $x + $width + $pitch } {
+          set free 0
+          break
+        }
+      }
+      if { $free } {
+        set found 1
+        break
+      }
+    }
+    if { !$found } {
+      utl::error FLW 934 "route repair: no free track for $name"
+    }
+    set location [list [expr {double($x + $width / 2) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    utl::info FLW 935 "route repair: pin $name from [expr {double([$box xMin]) / $dbu}] to [lindex $location 0] um"
+    place_pin -pin_name $name -layer $pin_layer -location $location \
+      -pin_size [list [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]] -force_to_die_boundary
+    lappend pin_boxes [list $name $x [expr {$x + $width}] [$box yMin] [$box yMax]]
+    lappend moved_nets $name
+  }
+}
+
+# Nets to reroute
+# Every signal net named by a marker, and the nets of the cells within REPAIR_HALO of it, so that
+# the router has room to move its neighbours too.
+set halo [expr {round($::env(REPAIR_HALO) * $dbu)}]
+set reroute [dict create]
+foreach name $moved_nets {
+  dict set reroute [[$block findBTerm $name] getNet] 1
+}
+foreach marker $markers {
+  lassign $marker type layer x0 y0 x1 y1 sources
+  foreach source $sources {
+    if { [regexp {^net:(.*)$} $source -> name] } {
+      set net [$block findNet [report_net $name]]
+      if { $net eq "NULL" } {
+        utl::error FLW 936 "route repair: no net $name"
+      }
+      if { ![$net isSpecial] } {
+        dict set reroute $net 1
+      }
+    }
+  }
+  set west [expr {round($x0 * $dbu) - $halo}]
+  set south [expr {round($y0 * $dbu) - $halo}]
+  set east [expr {round($x1 * $dbu) + $halo}]
+  set north [expr {round($y1 * $dbu) + $halo}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { [[$inst getMaster] isBlock] || [$box xMax] < $west || [$box xMin] > $east || \
+           [$box yMax] < $south || [$box yMin] > $north } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" } {
+        dict set reroute $net 1
+      }
+    }
+  }
+}
+foreach net [dict keys $reroute] {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+utl::info FLW 937 "route repair: [dict size $reroute] nets rerouted, [llength $moved_nets] pins moved"
+
+# Route again
+# The router can stop at a pin without an access point (DRT-1231) on a net that was not taken out.
+# That net's wires go too, and the route starts again.
+# The error's own message gives only its number, so the log is read for the pin.
+set attempts 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze_repair.log \
+                       -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  incr attempts
+  if { $attempts > 5 || ![regexp {Pin (\S+) does not have access point} $log -> pin_name] } {
+    utl::error FLW 940 "route repair: detailed route failed: $message"
+  }
+  set separator [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$separator - 1}]]
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [report_net $inst_name]]
+  }
+  if { $inst eq "NULL" } {
+    utl::error FLW 941 "route repair: no instance for pin $pin_name"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$separator + 1}] end]]
+  set net [$iterm getNet]
+  utl::info FLW 942 "route repair: $pin_name without access, wires of [$net getName] taken out"
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+set left [read_markers $report]
+if { [llength $left] > 0 } {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_markers.odb
+  utl::error FLW 938 "route repair: [llength $left] markers remain ($report, database 5_2_route_markers.odb)"
+}
+utl::info FLW 939 "route repair: no markers left"

@@ -14,9 +14,10 @@ equalized pair per cycle to the IDFT. Configuration, status and the filter table
 The design is not signed off. Both levels have been taken to GDS and through a full `signoff run`.
 The partition's last full run (P7) misses hold by 9.2 ps at FF on nine input paths and the
 utilization target by 0.39%; everything else of its sign-off passes. The top's last sign-off run
-(T5) failed on routing, DRC, LVS, slew, setup and hold; the four runs since (T6 to T9) changed
-the floorplan around the filter table and were stopped in routing, so the top figures below are
-still those of run T5. Every open item stands in `signoff/pending` with its figure and cause.
+(T5) failed on routing, DRC, LVS, slew, setup and hold. The five runs since (T6 to T10) changed
+the floorplan around the filter table, and run T9's detailed route, which cleared the table's
+north edge, came down to 8 markers at iteration 42 but had not ended at the last stop, so the top
+figures below are still those of run T5. Every open item stands in `signoff/pending` with its figure and cause.
 
 The RTL is frozen at commit f5a4cbe: a later RTL change needs a reason from a report, a review or a
 failing test. One has been made since: the compensation's gain product and carry-propagate sum are
@@ -58,24 +59,32 @@ levels, SPEF per copy). Paths through the SRAMs rest on their typical-only views
 Every miss of a sign-off check and of the project's own checks stands in `signoff/pending` with
 its figure and cause. In short:
 
-- Top routing does not converge on the filter table's north edge, beside the south-east
-  partition: run T5 stopped after eight iterations with 784 markers and 54 shorts; run T7, with
-  the table's pin side opened up, at 5,932 markers after ten iterations; run T8, with the cells
-  north of the table held to a lower density, at 6,261 after six, 5,565 of them in one 12 um
-  square where the table and the partition leave the wires below M5 only two ways out. Run T9
-  keeps that edge free of cells and was stopped early in routing for time (9,258 markers after
-  three iterations, against 11,038 for run T8).
+- Top routing has not converged yet: run T5 stopped after eight iterations with 784 markers and
+  54 shorts; runs T7 and T8 stalled near 6,000 markers, most of them on the filter table's north
+  edge. Run T9 keeps that edge and the gap to the partition free of cells and came down to 8
+  markers at iteration 42 of 64 (spacings to the grid's via stacks in the spine's north-west
+  corner, two spine pins on the last tracks beside a partition, one partition pin access), and was
+  still routing at the last stop. The route stage's repair of leftover markers
+  (`flow/sheki_eq/route_repair.tcl`) has not run on the top yet. Run T10, an apron south of the
+  notch, emptied that corner at global routing but cost 9% wire and its hold margin, and was not
+  routed.
 - Top setup missed by 81.8 ps at SS on the compensation's gain product in run T5 (re-pipelined
   since); top hold by 4.3 ps at FF on five scan paths; 36 pins over the slew limit (run T5).
 - The partition misses hold by 9.2 ps at FF on nine input paths whose capture leaf arrives late
-  (run P7); the routed ECO stage that should mend them is not built yet.
+  (run P7). The routed ECO stage (`flow/eco.mk`, not yet in the Makefile) picks its delay cells on
+  timing that equals sign-off's (10 cells in run E2), but neither of its two runs routed clean.
 - Partition utilization is 52.39% against 52% (run P7).
 - Flat timing showed the partition's scan hold 5 ps worse than alone (-5.8 ps, run T5 on P5).
 - The design is larger than the requirements' estimate (183,434 cells against about 116,000); the
   plan gives the size per unit.
 - One control mutant survives (19 of 20 caught): `address_valid` stuck at 1 in the estimate
-  zero-fill of `eq_port_pair` changes only idle cycles of `idft_tdata` that the interface leaves
-  unspecified.
+  zero-fill of `eq_port_pair`. The zero-fill blanks the missing words of short blocks and
+  estimate sets on valid pairs, which the `errors` run checks, and the mutant leaves every valid
+  pair unchanged. A cycle-by-cycle comparison of the twelve bench runs found it changing
+  `idft_tdata` only between pairs fewer than 16 cycles apart and after a core reset before the first
+  pair, where the interface leaves the value unspecified. There the unmutated design's own value
+  changes with the X fill and with the SRAM's idle output, so no check of those cycles follows from
+  the interface.
 - The flow's own drop analysis is off at both levels; `signoff`'s grid and ir checks judge the grid.
 
 ## Building and testing
