@@ -45,7 +45,7 @@ then fell far below run T8:
 .. code-block:: text
 
    T9  26616 9725 9258 3080 1830 1371 1179 945 766 640 433 311 237 128 114 70 56 56 55 55 55
-       19 18 18 18 16 16 16 15 15 10 ... 7 8 8 (iteration 42)
+       19 18 18 18 16 16 16 15 15 10 ... 7 8 8 (iteration 42) 8 7 6 (iteration 45)
    T8  24763 11275 11038 6859 6519 6261
 
 The square on the table's north edge cleared: after iteration three no 12 um square there held
@@ -55,7 +55,8 @@ in front of the north-west partition's top spine pins and 10 to 34 um south of t
 the sums' adders and the solve's reciprocal stood at 71 to 83% in 6 um squares, with up to 6.3
 cells a square micron, and the notch closes every layer to the north.
 
-From iteration 22 on, 15 to 18 markers stayed put, and at iteration 42 there were 8:
+From iteration 22 on, 15 to 18 markers stayed put, at iteration 42 there were 8 and at
+iteration 45 six. Those of iteration 42:
 
 .. code-block:: text
 
@@ -71,11 +72,14 @@ last M5 tracks of the spine's south edge, 12 nm and 60 nm from a partition's edg
 router's M4 access touches the partition. And one access to a partition pin beside the
 partition's own M6 strap. The last two kinds are fixed shapes that no iteration can move.
 
-The stubborn-tile iterations then slowed to 26 minutes each, and the route was still running at
-the session's end, so T9 has no routed database yet. The route stage now carries a repair for
-what its iterations leave (``flow/sheki_eq/route_repair.tcl``): it moves such pins to a free
-track at least 0.5 um off the partition, reroutes the marker nets and the nets of the cells within
-1 um of each marker, and fails when markers remain. It has not yet run on the top. On the
+The stubborn-tile iterations then slowed to 26 minutes each, so the remaining 18 iterations
+would not have ended within the session, and the route was stopped in iteration 46. The route
+stage now carries a repair for what its iterations leave (``flow/sheki_eq/route_repair.tcl``):
+it moves such pins to a free track at least 0.5 um off the partition, reroutes the marker nets
+and the nets of the cells within 1 um of each marker, and fails when markers remain. The route
+was started once more from T9's global-routing database with the router's end at iteration 25
+(16 markers in the first route) and this repair after it; its first iteration again gave 26,616
+markers, and its result was not in at this stop. The repair has no result on the top yet. On the
 partition, with one invented marker as input, it rerouted 15 nets, went past two DRT-1231 stops by
 taking out the named nets' wires, and stood at 59 markers after two iterations when it was
 stopped, so the partition's routed ECO trouble (runs E1 and E2) can meet it too. It fails on an

@@ -181,13 +181,13 @@ routing overflow and DRC the router's violation count; both stay "not run" until
      - 49 delay cells added
    * - T9
      - ``sheki_eq``
-     - detailed route, resumed from global routing, still in iteration 43 at the session's end
+     - detailed route, resumed from global routing, stopped in iteration 46
      - +2.5 (global route, after repair)
      - not read
      - not read
      - +10.0 (global route, after repair, worst of both corners)
      - 0
-     - 8 (iteration 42)
+     - 6 (iteration 45)
      - not read
    * - E2
      - ``eq_port``

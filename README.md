@@ -16,7 +16,7 @@ The partition's last full run (P7) misses hold by 9.2 ps at FF on nine input pat
 utilization target by 0.39%; everything else of its sign-off passes. The top's last sign-off run
 (T5) failed on routing, DRC, LVS, slew, setup and hold. The five runs since (T6 to T10) changed
 the floorplan around the filter table, and run T9's detailed route, which cleared the table's
-north edge, came down to 8 markers at iteration 42 but had not ended at the last stop, so the top
+north edge, came down to 6 markers at iteration 45 and was stopped there for time, so the top
 figures below are still those of run T5. Every open item stands in `signoff/pending` with its figure and cause.
 
 The RTL is frozen at commit f5a4cbe: a later RTL change needs a reason from a report, a review or a
@@ -62,10 +62,10 @@ its figure and cause. In short:
 - Top routing has not converged yet: run T5 stopped after eight iterations with 784 markers and
   54 shorts; runs T7 and T8 stalled near 6,000 markers, most of them on the filter table's north
   edge. Run T9 keeps that edge and the gap to the partition free of cells and came down to 8
-  markers at iteration 42 of 64 (spacings to the grid's via stacks in the spine's north-west
-  corner, two spine pins on the last tracks beside a partition, one partition pin access), and was
-  still routing at the last stop. The route stage's repair of leftover markers
-  (`flow/sheki_eq/route_repair.tcl`) has not run on the top yet. Run T10, an apron south of the
+  markers at iteration 42 and 6 at iteration 45 of 64 (spacings to the grid's via stacks in the
+  spine's north-west corner, two spine pins on the last tracks beside a partition, one partition
+  pin access), where it was stopped for time. The route stage's repair of leftover markers
+  (`flow/sheki_eq/route_repair.tcl`) has no result on the top yet. Run T10, an apron south of the
   notch, emptied that corner at global routing but cost 9% wire and its hold margin, and was not
   routed.
 - Top setup missed by 81.8 ps at SS on the compensation's gain product in run T5 (re-pipelined
