@@ -56,7 +56,7 @@ the sums' adders and the solve's reciprocal stood at 71 to 83% in 6 um squares, 
 cells a square micron, and the notch closes every layer to the north.
 
 From iteration 22 on, 15 to 18 markers stayed put, at iteration 42 there were 8 and at
-iteration 45 six. Those of iteration 42:
+iteration 45 six. Five of the eight at iteration 42, one of each place and kind:
 
 .. code-block:: text
 
