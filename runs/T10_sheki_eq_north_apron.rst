@@ -25,7 +25,8 @@ cells in x = 140 to 168, y = 180 to 204 um   498 um2 (74%)    272 um2 (40%)
 global-routing wirelength                    428,423 um       468,426 um
 ============================================ ================ ================
 
-The corner emptied as intended, but the cells that left it took 9% more wire and the repair
+The corner emptied as intended (``runs/sheki_eq_placed_t10.png``, the light area at the spine's
+north-west end), but the cells that left it took 9% more wire and the repair
 ended short of the hold margin on a scan hop (``u_spine.meta_delay[153]`` SI). T9's own route
 had meanwhile come down to 8 markers, most of them fixed shapes that no apron removes (run
 record T9), so T10 was not routed and its apron is not in the committed floorplan. Its

@@ -73,7 +73,7 @@ router's M4 access touches the partition. And one access to a partition pin besi
 partition's own M6 strap. The last two kinds are fixed shapes that no iteration can move.
 
 The stubborn-tile iterations then slowed to 26 minutes each, so the remaining 18 iterations
-would not have ended within the session, and the route was stopped in iteration 46. The route
+would have taken hours more, and the route was stopped in iteration 46. The route
 stage now carries a repair for what its iterations leave (``flow/sheki_eq/route_repair.tcl``):
 it moves such pins to a free track at least 0.5 um off the partition, reroutes the marker nets
 and the nets of the cells within 1 um of each marker, and fails when markers remain. The route

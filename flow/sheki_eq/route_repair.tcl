@@ -1,9 +1,9 @@
 # Repair of the markers that the detailed router leaves
 #
-# Run T9's route ended its 64 iterations with 15 markers that its later iterations no longer
-# moved: two spine pins that the pin placer set on the last M5 tracks beside a partition's edge,
-# one access to a partition pin that sits against the partition's own M6 strap, and eleven
-# spacings to the power grid's M2 to M5 via stacks in the spine's north-west corner. The pins
+# Run T9's route kept 15 to 18 markers from its 22nd iteration on and still 6 at its 45th: two
+# spine pins that the pin placer set on the last M5 tracks beside a partition's edge, one access
+# to a partition pin that sits against the partition's own M6 strap, and the rest spacings to the
+# power grid's M2 to M5 via stacks in the spine's north-west corner. The pins
 # move to the nearest free track at least PIN_EDGE_CLEARANCE from the partition, the wires of
 # every signal net under a marker and of the cells' nets around it are taken out, and the router
 # routes them again from the guides. The stage fails when markers remain.
@@ -64,7 +64,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set moved_nets {}
+set moved_pins {}
 foreach marker $markers {
   lassign $marker type layer x0 y0 x1 y1 sources
   set pin_names {}
@@ -86,7 +86,7 @@ foreach marker $markers {
     continue
   }
   foreach name $pin_names {
-    if { [lsearch -exact $moved_nets $name] >= 0 } {
+    if { [lsearch -exact $moved_pins $name] >= 0 } {
       continue
     }
     set bterm [$block findBTerm $name]
@@ -143,7 +143,7 @@ foreach marker $markers {
     place_pin -pin_name $name -layer $pin_layer -location $location \
       -pin_size [list [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]] -force_to_die_boundary
     lappend pin_boxes [list $name $x [expr {$x + $width}] [$box yMin] [$box yMax]]
-    lappend moved_nets $name
+    lappend moved_pins $name
   }
 }
 
@@ -152,7 +152,7 @@ foreach marker $markers {
 # the router has room to move its neighbours too.
 set halo [expr {round($::env(REPAIR_HALO) * $dbu)}]
 set reroute [dict create]
-foreach name $moved_nets {
+foreach name $moved_pins {
   dict set reroute [[$block findBTerm $name] getNet] 1
 }
 foreach marker $markers {
@@ -193,7 +193,7 @@ foreach net [dict keys $reroute] {
   }
 }
 global_route -end_incremental
-utl::info FLW 937 "route repair: [dict size $reroute] nets rerouted, [llength $moved_nets] pins moved"
+utl::info FLW 937 "route repair: [dict size $reroute] nets rerouted, [llength $moved_pins] pins moved"
 
 # Route again
 # The router can stop at a pin without an access point (DRT-1231) on a net that was not taken out.

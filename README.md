@@ -14,8 +14,8 @@ equalized pair per cycle to the IDFT. Configuration, status and the filter table
 The design is not signed off. Both levels have been taken to GDS and through a full `signoff run`.
 The partition's last full run (P7) misses hold by 9.2 ps at FF on nine input paths and the
 utilization target by 0.39%; everything else of its sign-off passes. The top's last sign-off run
-(T5) failed on routing, DRC, LVS, slew, setup and hold. The five runs since (T6 to T10) changed
-the floorplan around the filter table, and run T9's detailed route, which cleared the table's
+(T5) failed on routing, DRC, LVS, slew, setup and hold. The five runs since (T6 to T10) tried
+floorplan changes around the filter table, and run T9's detailed route, which cleared the table's
 north edge, came down to 6 markers at iteration 45 and was stopped there for time, so the top
 figures below are still those of run T5. Every open item stands in `signoff/pending` with its figure and cause.
 
@@ -80,7 +80,8 @@ its figure and cause. In short:
 - One control mutant survives (19 of 20 caught): `address_valid` stuck at 1 in the estimate
   zero-fill of `eq_port_pair`. The zero-fill blanks the missing words of short blocks and
   estimate sets on valid pairs, which the `errors` run checks, and the mutant leaves every valid
-  pair unchanged. A cycle-by-cycle comparison of the twelve bench runs found it changing
+  pair unchanged. A cycle-by-cycle comparison of the twelve bench runs on the mutant and the
+  unmutated design (a scratch run on commit 1851bd5, not kept) found it changing
   `idft_tdata` only between pairs fewer than 16 cycles apart and after a core reset before the first
   pair, where the interface leaves the value unspecified. There the unmutated design's own value
   changes with the X fill and with the SRAM's idle output, so no check of those cycles follows from
