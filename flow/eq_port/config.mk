@@ -64,6 +64,9 @@ export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 # Placement
 export IO_PLACER_H = M6
 export IO_PLACER_V = M5
+# Signal pins stay two M6 tracks (0.128 um) from the supply pins (pin_clearance.tcl).
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pin_clearance.tcl
+export PIN_STRAP_CLEARANCE = 0.128
 # The cells fill about 36% of the area that the SRAMs leave. At a target density of 0.60 the placer
 # left an 18.6 um band without cells in the north-east (run P4) and at 0.50 one of 18.09 um beside
 # the north SRAM of the second column (run P5), both over the 12 um channel limit: the placer packs
@@ -114,6 +117,7 @@ EQ_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(EQ_RESULTS)/1_1_yosys_canonicalize.rtlil: $(LEVEL_DIR)/config.mk
 $(EQ_RESULTS)/2_1_floorplan.odb: $(LEVEL_DIR)/config.mk $(LEVEL_DIR)/tracks.tcl $(COMMON_DIR)/scan_swap.tcl
 $(EQ_RESULTS)/2_4_floorplan_pdn.odb: $(LEVEL_DIR)/supply_pins.tcl
+$(EQ_RESULTS)/3_2_place_iop.odb: $(LEVEL_DIR)/pin_clearance.tcl
 $(EQ_RESULTS)/3_3_place_gp.odb: $(COMMON_DIR)/scan_stitch.tcl
 $(EQ_RESULTS)/4_1_cts.odb: $(COMMON_DIR)/post_cts.tcl $(COMMON_DIR)/free_hold_cells.tcl $(COMMON_DIR)/pre_cts.tcl
 $(EQ_RESULTS)/5_1_grt.odb: $(COMMON_DIR)/free_hold_cells.tcl

@@ -121,14 +121,25 @@ export SETUP_SLACK_MARGIN = 20
 # The flow clears its own stage variables outside their stages, so the placement hook takes the
 # same margin under a name of its own.
 export PLACED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+# Slew and capacitance margins. Run T5 repaired on placement estimates alone and signed off 36
+# pins up to 89 ps over the 320 ps slew limit at SS, on nets that the router detoured.
+# repair_design keeps 20% from both limits, as in the partition, and the flow's constraints add a
+# fanout limit of 32 (flow mode only).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_layers.tcl
-# Markers that the router's iterations leave are repaired in the same stage (route_repair.tcl):
-# pins move at least PIN_EDGE_CLEARANCE um off a partition's edge, and the nets of the cells within
-# REPAIR_HALO um of a marker are routed again.
+# The spine's pins keep PIN_EDGE_CLEARANCE um from a partition's edge (pins.tcl). Markers that
+# the router's iterations leave are repaired in the same stage (route_repair.tcl): pins move at
+# least PIN_EDGE_CLEARANCE um off a partition's edge, and the nets of the cells within REPAIR_HALO
+# um of a marker are routed again.
 export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_repair.tcl
+# The router's own iterations end at 25. Run T9's route stood at 15 to 18 markers from iteration 22
+# on, fixed shapes among them, and its later iterations took up to 26 minutes each for a marker or
+# two; the repair above takes what is left, and the stage fails unless it leaves none.
+export DETAILED_ROUTE_END_ITERATION = 25
 export PIN_EDGE_CLEARANCE = 0.5
 export REPAIR_HALO = 1.0
 

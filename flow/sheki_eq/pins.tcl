@@ -14,8 +14,12 @@ set_io_pin_constraint -pin_names [get_ports rx2_*] -region right:[height_span u_
 set_io_pin_constraint -pin_names [get_ports rx3_*] -region right:[height_span u_port3]
 
 # Spine ports
-set spine_west [[[$block findInst u_port1] getBBox] xMax]
-set spine_east [[[$block findInst u_port3] getBBox] xMin]
+# The spine's south edge ends PIN_EDGE_CLEARANCE um short of each partition. On the last M5
+# tracks beside a partition (12 and 60 nm from its edge in run T9) the router's M4 access to a pin
+# touched the partition, a marker that no iteration could remove.
+set edge_clearance [ord::microns_to_dbu $::env(PIN_EDGE_CLEARANCE)]
+set spine_west [expr {[[[$block findInst u_port1] getBBox] xMax] + $edge_clearance}]
+set spine_east [expr {[[[$block findInst u_port3] getBBox] xMin] - $edge_clearance}]
 set spine_ports {}
 set output_ports {}
 foreach bterm [$block getBTerms] {
