@@ -54,14 +54,6 @@ set_timing_derate -late 1.10 -cell_check $table
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Fanout limit for the flow's repair only, as in the partition. Run T5 signed off 36 pins up to
-# 89 ps over the 320 ps slew limit on nets repaired on placement estimates; with at most 32 loads
-# a net, repair_design splits such nets before routing. Sign-off's modes judge slew and
-# capacitance, not fanout.
-if {$sdc_mode eq "flow"} {
-  set_max_fanout 32 [current_design]
-}
-
 # Port budgets
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
