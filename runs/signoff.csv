@@ -1,8 +1,8 @@
 name,figure,value
 eq_port,bench_block_cycles,480
-eq_port,cell_area_um2,4598.44
-eq_port,core_area_um2,17104.1
-eq_port,die_area_um2,17244.1
+eq_port,cell_area_um2,4704.13
+eq_port,core_area_um2,17328
+eq_port,die_area_um2,17468
 eq_port,excepted_endpoints,8
 eq_port,exceptions,4
 eq_port,hold_slack_ns,-0.000684
@@ -12,7 +12,7 @@ eq_port,power_mw,49.213
 eq_port,setup_slack_ns,0.013456
 eq_port,synth_cells,33433
 eq_port,timed_endpoints,13690
-eq_port,wire_length_um,201654
+eq_port,wire_length_um,209814
 sheki_eq,bench_block_cycles,480
 sheki_eq,cell_area_um2,6329.35
 sheki_eq,core_area_um2,85996.3
