@@ -209,3 +209,13 @@ routing overflow and DRC the router's violation count; both stay "not run" until
      - 0
      - not run
      - 468,426 um global-routing wirelength (T9 428,423 um)
+   * - P8
+     - ``eq_port``
+     - GDS and views; full sign-off run (IR and utilization open)
+     - +21.7 (sign-off)
+     - 0 (sign-off)
+     - +35.9 (sign-off)
+     - +1.4 (sign-off)
+     - 0
+     - 0
+     - 36,559 cells, 4,704 um2 cells, 52.60%
