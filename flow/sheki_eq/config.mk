@@ -121,14 +121,6 @@ export SETUP_SLACK_MARGIN = 20
 # The flow clears its own stage variables outside their stages, so the placement hook takes the
 # same margin under a name of its own.
 export PLACED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
-# Slew and capacitance margins. Run T5 repaired on placement estimates alone and signed off 36
-# pins up to 89 ps over the 320 ps slew limit at SS, on nets that the router detoured.
-# repair_design keeps 20% from both limits, as in the partition. The partition's fanout limit of 32
-# is left out here: with it, timing-driven global placement kept thousands of buffers (names up to
-# place4709) that belong to no placement group, and twelve of them and of the port buffers were
-# placed in the notch (a trial placement of commit 6a9d152 in CI); without it the notch stayed empty.
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
 
 
 # Routing
