@@ -8,3 +8,11 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # The legalization after the repairs of this stage keeps the table's apron padded (apron.tcl).
 source [file join [file dirname [info script]] apron.tcl]
 pad_table_apron
+
+# Padding of this stage's legalization
+# The repairs below add a few hundred buffers to a spine whose north half placement has filled to
+# 80 to 90%. With one free site kept on each side of every cell, legalization found no site for 8
+# of them below the notch (DPL-0036, run T11). The cells placed earlier are legal already and keep
+# their gaps unless legalization must move them, so mostly the new cells fill one-site gaps. The
+# apron keeps its own padding.
+set ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) 0
