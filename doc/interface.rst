@@ -335,3 +335,7 @@ block ``b`` in every port. The terms of a slot leave ``sp_term_*`` exactly 8 cyc
 command arrives at ``sp_cmd_*``: command register, address stage, SRAM read, pair assembly,
 three product stages and the output register. After the last slot of a side, that side's
 ``sp_side_first`` and ``sp_side_full`` fall within 4 cycles of ``sp_cmd_last`` arriving.
+
+The term outputs carry a slot's terms only in the cycle in which ``sp_term_valid`` is high. In
+other cycles, during a core reset too, they show what the clock-gated product stages hold, and
+their value is not specified.

@@ -1366,6 +1366,50 @@ module sheki_eq_tb;
       ahb_write(address, 32'hFFFF_FFFF);
       ahb_read_check(address, 32'd0);
     end
+    surplus_estimates();
+  endtask
+
+  // Every set of the sets case gets one estimate beat too many, a repeat of its last estimate that takes over its
+  // tlast. The set must end at estimate M/2 and the surplus beat must be dropped before the next header is read,
+  // so the output stays that of the case and COUNT_EST_LENGTH counts each port's set once.
+  task automatic surplus_estimates();
+    logic [64:0] beats [$];
+    int final_beat;
+    int sets;
+
+    // New case after a core reset
+    @(posedge clk);
+    #(clk_period_ns * 0.4);
+    clear_of_edges();
+    rst_n = 1'b0;
+    source_run = 1'b0;
+    load_case("sets");
+    if (!sets_parsed) report_error("the sets case cannot be parsed, so its surplus beats cannot be placed");
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    release_core_reset();
+    wait_core_ready();
+    load_table();
+
+    // Surplus beats
+    sets = 0;
+    for (int port = 0; port < 4; port++) begin
+      beats.delete();
+      for (int set = 0; set < set_count[port]; set++) begin
+        final_beat = set_est_start[port][set] + 6 * set_prb[port][set];
+        for (int i = set_est_start[port][set]; i < final_beat; i++) beats.push_back(stream_beats[4 + port][i]);
+        beats.push_back({1'b0, stream_beats[4 + port][final_beat][63:0]});
+        beats.push_back({1'b1, stream_beats[4 + port][final_beat][63:0]});
+        sets++;
+      end
+      for (int i = 0; i < beats.size(); i++) stream_beats[4 + port][i] = beats[i];
+      stream_length[4 + port] = beats.size();
+    end
+    case_counts[12] = case_counts[12] + 32'(sets);
+    $display("Surplus estimate beat after each of %0d sets", sets);
+
+    start_gapless(1'b0);
+    wait_traffic(1);
+    check_counters(1);
   endtask
 
   // Starts traffic, then resets the core once at its minimum length and once for longer
