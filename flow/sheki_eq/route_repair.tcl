@@ -33,9 +33,18 @@ proc read_markers { file } {
   return $markers
 }
 
-# The database's name of a net in a report, whose brackets the router escapes
-proc report_net { name } {
-  return [string map {"\\\[" "\[" "\\\]" "\]"} $name]
+# Objects named in a report
+# The router writes a name as the database holds it, where the netlist's bus bits keep their
+# escaped brackets (sp_set_prb\[9\]); a top port is held without them.
+proc report_object { kind name } {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {"\\\[" "\[" "\\\]" "\]"} $name]] {
+    set object [$block find$kind $candidate]
+    if { $object ne "NULL" } {
+      return $object
+    }
+  }
+  return NULL
 }
 
 set markers [read_markers $report]
@@ -44,6 +53,7 @@ if { [llength $markers] == 0 } {
   return
 }
 file copy -force $report $::env(REPORTS_DIR)/5_route_drc_main.rpt
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_main.odb
 global_route -start_incremental
 
 # Pins beside a partition
@@ -71,12 +81,12 @@ foreach marker $markers {
   set touches_partition 0
   foreach source $sources {
     if { [regexp {^net:(.*)$} $source -> name] } {
-      set bterm [$block findBTerm [report_net $name]]
+      set bterm [report_object BTerm $name]
       if { $bterm ne "NULL" } {
         lappend pin_names [$bterm getName]
       }
     } elseif { [regexp {^inst:(.*)$} $source -> name] } {
-      set inst [$block findInst $name]
+      set inst [report_object Inst $name]
       if { $inst ne "NULL" && [[$inst getMaster] isBlock] } {
         set touches_partition 1
       }
@@ -159,7 +169,7 @@ foreach marker $markers {
   lassign $marker type layer x0 y0 x1 y1 sources
   foreach source $sources {
     if { [regexp {^net:(.*)$} $source -> name] } {
-      set net [$block findNet [report_net $name]]
+      set net [report_object Net $name]
       if { $net eq "NULL" } {
         utl::error FLW 936 "route repair: no net $name"
       }
@@ -214,10 +224,7 @@ while 1 {
   }
   set separator [string last / $pin_name]
   set inst_name [string range $pin_name 0 [expr {$separator - 1}]]
-  set inst [$block findInst $inst_name]
-  if { $inst eq "NULL" } {
-    set inst [$block findInst [report_net $inst_name]]
-  }
+  set inst [report_object Inst $inst_name]
   if { $inst eq "NULL" } {
     utl::error FLW 941 "route repair: no instance for pin $pin_name"
   }
