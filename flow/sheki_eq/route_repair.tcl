@@ -22,6 +22,8 @@ proc read_markers { file } {
     if { [regexp {^violation type: (.*)$} $line -> type] } {
       set sources ""
     } elseif { [regexp {^\s*srcs: (.*)$} $line -> sources] } {
+      # split, since reading the line as a list would drop the escapes of the names
+      set sources [split [string trim $sources]]
     } elseif { [regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer] } {
       lappend markers [list $type $layer $x0 $y0 $x1 $y1 $sources]
     } elseif { [string trim $line] ne "" } {
