@@ -1302,6 +1302,20 @@ module sheki_eq_tb;
   // blocks, takes the beat that completes the block's first M/4 + 1 beats at the block's set cycle. The other three
   // hold only their last four beats and send them 3 to 34 cycles after it, one cycle later each block, so the
   // tails step across the slots of the first half while the block is read.
+  // New case after a core reset
+  task automatic restart_with_case(string name);
+    @(posedge clk);
+    #(clk_period_ns * 0.4);
+    clear_of_edges();
+    rst_n = 1'b0;
+    source_run = 1'b0;
+    load_case(name);
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    release_core_reset();
+    wait_core_ready();
+    load_table();
+  endtask
+
   localparam int TAIL_BEATS = 4;
   localparam int TAIL_PERIOD = 120;
 
@@ -1311,18 +1325,8 @@ module sheki_eq_tb;
     int first;
     int on_time;
 
-    // New case after a core reset
-    @(posedge clk);
-    #(clk_period_ns * 0.4);
-    clear_of_edges();
-    rst_n = 1'b0;
-    source_run = 1'b0;
-    load_case("tails");
+    restart_with_case("tails");
     if (!blocks_mapped || case_blocks != 32) report_error("the tails case must hold 32 blocks, the same on every port");
-    repeat (CORE_RESET_CYCLES) @(posedge clk);
-    release_core_reset();
-    wait_core_ready();
-    load_table();
 
     // Hold schedule
     sources_clear();
@@ -1377,18 +1381,8 @@ module sheki_eq_tb;
     int final_beat;
     int sets;
 
-    // New case after a core reset
-    @(posedge clk);
-    #(clk_period_ns * 0.4);
-    clear_of_edges();
-    rst_n = 1'b0;
-    source_run = 1'b0;
-    load_case("sets");
+    restart_with_case("sets");
     if (!sets_parsed) report_error("the sets case cannot be parsed, so its surplus beats cannot be placed");
-    repeat (CORE_RESET_CYCLES) @(posedge clk);
-    release_core_reset();
-    wait_core_ready();
-    load_table();
 
     // Surplus beats
     sets = 0;
