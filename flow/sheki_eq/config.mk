@@ -135,6 +135,8 @@ export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_repair.tcl
 # two; the repair above takes what is left, and the stage fails unless it leaves none.
 export DETAILED_ROUTE_END_ITERATION = 25
 export PIN_EDGE_CLEARANCE = 0.5
+# Receive pins keep two M6 tracks from the grid's straps at the west and east edges (pins.tcl).
+export PIN_STRAP_CLEARANCE = 0.128
 export REPAIR_HALO = 1.0
 
 # Final report and layout

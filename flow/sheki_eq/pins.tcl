@@ -13,6 +13,37 @@ set_io_pin_constraint -pin_names [get_ports rx1_*] -region left:[height_span u_p
 set_io_pin_constraint -pin_names [get_ports rx2_*] -region right:[height_span u_port2]
 set_io_pin_constraint -pin_names [get_ports rx3_*] -region right:[height_span u_port3]
 
+# Receive pins off the grid's straps
+# The grid's M6 straps run out to the west and east edges, and the pin placer set receive pins on
+# the M6 tracks that abut them, 12 shorts in run T11's sign-off. Each strap's end, widened by
+# PIN_STRAP_CLEARANCE, takes no pin.
+set die [$block getDieArea]
+set strap_clearance [ord::microns_to_dbu $::env(PIN_STRAP_CLEARANCE)]
+set excluded 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] ne "M6" } {
+        continue
+      }
+      if { [$box xMin] == [$die xMin] } {
+        set edge left
+      } elseif { [$box xMax] == [$die xMax] } {
+        set edge right
+      } else {
+        continue
+      }
+      set low [ord::dbu_to_microns [expr {max([$box yMin] - $strap_clearance, [$die yMin])}]]
+      set high [ord::dbu_to_microns [expr {min([$box yMax] + $strap_clearance, [$die yMax])}]]
+      exclude_io_pin_region -region $edge:$low-$high
+      incr excluded
+    }
+  }
+}
+if { $excluded == 0 } {
+  error "pins.tcl: no M6 strap reaches the west or east edge"
+}
+
 # Spine ports
 # The spine's south edge ends PIN_EDGE_CLEARANCE um short of each partition. On the last M5
 # tracks beside a partition (12 and 60 nm from its edge in run T9) the router's M4 access to a pin
