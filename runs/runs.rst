@@ -219,3 +219,13 @@ routing overflow and DRC the router's violation count; both stay "not run" until
      - 0
      - 0
      - 36,559 cells, 4,704 um2 cells, 52.60%
+   * - T11
+     - ``sheki_eq``
+     - GDS; full sign-off run (routing shorts, DRC, LVS, slack and slew open)
+     - -53.2 (sign-off)
+     - -715.1 (sign-off)
+     - +6.7 (sign-off)
+     - -4.2 (sign-off)
+     - 0
+     - 0 router markers after the route repair; 6 sign-off DRC markers
+     - 43,313 cells, 6,554 um2 cells, on partition run P8

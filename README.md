@@ -9,15 +9,17 @@ ports, solves every pair, compensates the shaping filter from a `fakeram_256x64`
 equalized pair per cycle to the IDFT. Configuration, status and the filter table sit behind a
 32-bit AHB-Lite slave on the 400 MHz fabric clock.
 
-![sheki_eq (run T5): four eq_port copies around the spine, the spine's cells coloured by unit, the filter table in its south-east and the notch at its north end](runs/sheki_eq_routed.png)
+![sheki_eq (run T11): four eq_port copies around the spine, the spine's cells coloured by unit, the filter table in its south-east and the notch at its north end](runs/sheki_eq_routed.png)
 
-The design is not signed off. Both levels have been taken to GDS and through a full `signoff run`.
-The partition's last full run (P7) misses hold by 9.2 ps at FF on nine input paths and the
-utilization target by 0.39%; everything else of its sign-off passes. The top's last sign-off run
-(T5) failed on routing, DRC, LVS, slew, setup and hold. The five runs since (T6 to T10) tried
-floorplan changes around the filter table, and run T9's detailed route, which cleared the table's
-north edge, came down to 6 markers at iteration 45 and was stopped there for time, so the top
-figures below are still those of run T5. Every open item stands in `signoff/pending` with its figure and cause.
+The design is not signed off. Both levels were rebuilt from an empty build folder and taken to
+GDS and through a full `signoff run`. The partition's run (P8) passes everything but the static IR
+drop, which is 0.0013 points over its 0.75% share at one clock buffer beside an SRAM, and misses the
+utilization target by 0.60 points. The top's run (T11) is the first whose route stage, with its repair, ended
+without a router marker. It still shows 12 shorts, 2 LVS shorts and 6 DRC markers, all at receive pins that the pin
+placer set against the ends of the grid's M6 straps; the pin constraints now keep them clear
+(commit ef495ac), which has not been routed yet. The top also misses setup by 53.2 ps at SS on a
+path between two clock branches, hold by 4.2 ps at FF on one scan input, and the slew limit on 197
+pins. Every open item stands in `signoff/pending` with its figure and cause.
 
 The RTL is frozen at commit f5a4cbe: a later RTL change needs a reason from a report, a review or a
 failing test. One has been made since: the compensation's gain product and carry-propagate sum are
@@ -27,10 +29,11 @@ SS in run T5.
 ## Targets and results
 
 Figures come from the runs named in the last column; each run's record in `runs/` names the
-files that built it (partition run P7 from the configuration of commit 11d4e7d, top run T5 from
-commit 7a6be56 on partition run P5). Sign-off figures come from `signoff run` with extracted parasitics; flat
-figures from `flow/checks/flat_timing.sh` on the sign-off runs' netlists and parasitics (both
-levels, SPEF per copy). Paths through the SRAMs rest on their typical-only views and are estimates.
+files that built it (partition run P8 from the configuration of commit 6a9d152, top run T11 from
+the flow of commit 04c4c40 on partition run P8). Sign-off figures come from `signoff run` with
+extracted parasitics; flat figures from `flow/checks/flat_timing.sh` on the sign-off runs'
+netlists and parasitics (both levels, SPEF per copy). Paths through the SRAMs rest on their
+typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -59,33 +62,33 @@ levels, SPEF per copy). Paths through the SRAMs rest on their typical-only views
 Every miss of a sign-off check and of the project's own checks stands in `signoff/pending` with
 its figure and cause. In short:
 
-- Top routing has not converged yet: run T5 stopped after eight iterations with 784 markers and
-  54 shorts; runs T7 and T8 stalled near 6,000 markers, most of them on the filter table's north
-  edge. Run T9 keeps that edge and the gap to the partition free of cells and came down to 8
-  markers at iteration 42 and 6 at iteration 45 of 64 (spacings to the grid's via stacks in the
-  spine's north-west corner, two spine pins on the last tracks beside a partition, one partition
-  pin access), where it was stopped for time. The route stage's repair of leftover markers
-  (`flow/sheki_eq/route_repair.tcl`) has no result on the top yet. Run T10, an apron south of the
-  notch, emptied that corner at global routing but cost 9% wire and its hold margin, and was not
-  routed.
-- Top setup missed by 81.8 ps at SS on the compensation's gain product in run T5 (re-pipelined
-  since); top hold by 4.3 ps at FF on five scan paths; 36 pins over the slew limit (run T5).
-- The partition misses hold by 9.2 ps at FF on nine input paths whose capture leaf arrives late
-  (run P7). The routed ECO stage (`flow/eco.mk`, not yet in the Makefile) picks its delay cells on
-  timing that equals sign-off's (10 cells in run E2), but neither of its two runs routed clean.
-- Partition utilization is 52.39% against 52% (run P7).
-- Flat timing showed the partition's scan hold 5 ps worse than alone (-5.8 ps, run T5 on P5).
+- Top routing, DRC and LVS: run T11's route ended at 2 router markers after iteration 25 (T9: 16),
+  and the route stage's repair (`flow/sheki_eq/route_repair.tcl`) rerouted the one net and left
+  none. Sign-off still finds 12 shorts, 2 LVS shorts and 6 DRC markers, all at receive pins set
+  against the ends of the grid's M6 straps in the edge channels. `pins.tcl` keeps those slots free
+  since commit ef495ac; no route has been run with it. The repair ran on the router's saved
+  result in a session of its own after the stage stopped on a name lookup (fixed), so the stage has
+  not yet run end to end in one session.
+- Top setup misses by 53.2 ps at SS on a sums-to-solve path whose launching branch is clocked 85 ps
+  after the capturing one (run T11); top hold by 4.2 ps at FF on one scan input; 197 pins over the
+  slew limit, up to 85.7 ps. The partition's slew margins, tried on the top, made legalization
+  fail at global routing in a spine that global placement packs to 91%.
+- The partition misses the static IR drop share by 0.0013 points (0.75129%) at a BUFx24 clock
+  buffer at the end of a row beside an SRAM column, whose nearest M2 to M5 via stack is 3.4 um away
+  (run P8); a fix changes the grid or the tree and rebuilds both levels.
+- Partition utilization is 52.60% against 52% (run P8).
+- The partition's hold now meets sign-off (+1.4 ps at FF, run P8). The routed ECO stage
+  (`flow/eco.mk`, runs E1 and E2) stays out of the Makefile, since neither of its runs routed clean.
 - The design is larger than the requirements' estimate (183,434 cells against about 116,000); the
   plan gives the size per unit.
-- One control mutant survives (19 of 20 caught): `address_valid` stuck at 1 in the estimate
-  zero-fill of `eq_port_pair`. The zero-fill blanks the missing words of short blocks and
-  estimate sets on valid pairs, which the `errors` run checks, and the mutant leaves every valid
-  pair unchanged. A cycle-by-cycle comparison of the twelve bench runs on the mutant and the
-  unmutated design (a scratch run on commit 1851bd5, not kept) found it changing
-  `idft_tdata` only between pairs fewer than 16 cycles apart and after a core reset before the first
-  pair, where the interface leaves the value unspecified. There the unmutated design's own value
-  changes with the X fill and with the SRAM's idle output, so no check of those cycles follows from
-  the interface.
+- Mutants: the top's draw catches 30 of 30 and 19 of 20 (control), the partition's 28 of 30 and 18
+  of 20. The survivors change no specified behaviour that the bench can reach: the top's 96 and the
+  partition's 31 and 101 change the outputs only while they carry nothing (`idft_tdata` between
+  close pairs and after a core reset, the term outputs while `sp_term_valid` is low, which the
+  interface now leaves unspecified), 92 needs one bank read in five slots in a row where the slot
+  order has at most three, and 30 shows only when the pair assembly's `quarter` register powers up
+  at 0, which no input can load, so the first block after power-up from a zero state is untested.
+  Mutant 15 of the partition's draw is caught by the errors run's surplus estimate beats.
 - The flow's own drop analysis is off at both levels; `signoff`'s grid and ir checks judge the grid.
 
 ## Building and testing
@@ -120,8 +123,9 @@ check. Each has a negative test (`--self-test`) that it must fail on a bad input
 counts as open, not failed, while `signoff/pending` holds a row with its `own:` key.
 
 Builds go to `build/`, which may be a link to a cache folder. Every result rebuilds from the
-committed files. The runs recorded here used 8 threads for the partition and 12 for the top's
-routing; the make targets default to 4 (`FLOW_CORES`).
+committed files. The partition's runs used 8 threads and run T11 used 12 for every stage of the
+top; the make targets default to 4 (`FLOW_CORES`). Run T11's two routes on 12 threads gave the
+same markers at every iteration; runs at other counts were not compared.
 
 ## Hand-off views
 
