@@ -229,3 +229,13 @@ routing overflow and DRC the router's violation count; both stay "not run" until
      - 0
      - 0 router markers after the route repair; 6 sign-off DRC markers
      - 43,313 cells, 6,554 um2 cells, on partition run P8
+   * - T12
+     - ``sheki_eq``
+     - global route (probe of commit ef495ac's pins, not routed)
+     - -27.8 (global route, after repair)
+     - -54.5
+     - not read
+     - +10.0 (global route, after repair, worst of both corners)
+     - 0
+     - not run
+     - 440,909 um global-routing wirelength
