@@ -186,3 +186,12 @@ stage's repair is -27.8 ps (TNS -54.5 ps, T11 +2.5 ps), on the feedthrough from 
 south edge through the north-west partition to ``rx0_bin_tready`` on the west edge, which T11
 signed off at +16.9 ps. Hold is +10.0 ps and the wirelength 440,909 um. It was not routed in this
 session.
+
+Flat timing
+-----------
+
+``flow/checks/flat_timing.sh`` on both sign-off runs' netlists and parasitics (T11 on P8) meets hold
+at both corners (+4.5 ps at SS, +2.1 ps at FF, T5 on P5 -5.8 ps) and insertion (510.7 ps at SS,
+345.5 ps at FF), and misses setup at SS in func by 63.4 ps (40 endpoints, TNS -817.8 ps) and core
+skew at SS (113.8 ps, the spine's flops at 417.4 to 510.7 ps, the partitions' from 396.9 ps; 96.3 ps
+at FF). Hold buffers are 1.79% of the top's cell area and 6.67% of the partition's.

@@ -38,24 +38,24 @@ typical-only views and are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, 960-bin blocks | 480 cycles a block | 480 (`FIGURE block_cycles`) | sign-off bench |
-| Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches | pass; 98.8% and 98.2%; 30 of 30 and 19 of 20 mutants | bench at commit 68cec0c |
-| Partition sign-off | PASS | FAIL on a stale pending row (removed since), hold open | P7 |
-| Top sign-off | PASS | not signed off: `routing`, `drc`, `lvs`, `electrical`, `slack` open or failed | T5 |
-| Partition setup / hold, sign-off | 0 | +21.7 ps SS / -9.2 ps FF (9 input paths) | P7 |
-| Setup WNS, flat, SS func / shift | 0 | -81.8 ps (42 endpoints, `eq_comp`) / +81.7 ps | T5 on P5 |
-| Hold WNS, flat, SS / FF | 0 | +10.6 ps / -5.8 ps (26 scan endpoints in the partitions) | T5 on P5 |
-| Core insertion delay, flat, every flop and SRAM clock pin | at most 595 ps | 486.2 ps at SS, 327.9 ps at FF | T5 on P5 |
-| Core skew, flat | at most 100 ps | 78.0 ps at SS, 84.5 ps at FF | T5 on P5 |
-| Hold buffers | under 10% of cell area | partition 6.01%; top 1.55% | P7, T5 |
-| SLVT share of cells | at most 25% | partition 11.64%; top 7.48% | P7, T5 |
-| Partition utilization | 52% | 52.39% (open) | P7 |
-| Plain channels | at most 12 um | partition 5.67 um; top 5.13 um | P7, T5 |
-| Static IR drop, 3 mW a 128x64 SRAM, 4 mW the table | 3% in total: 0.75% partition, 2.25% top | 0.55% partition (49.0 mW); 1.31% top at the bumps | P7, T5 |
-| Routing and DRC | clean | partition clean; top 784 router markers, 54 shorts (open) | P7, T5 |
-| Scan shift through every chain | pass | 4 of 4 partition chains, 20 of 20 top chains (16 through the partitions) | P7, T5 |
+| Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches | pass; top 98.8% and 98.2%, 30 of 30 and 19 of 20 mutants; partition 98.3% and 98.2%, 28 of 30 and 18 of 20 | T11, P8 sign-off runs |
+| Partition sign-off | PASS | OPEN: `ir` (pending), everything else passes | P8 |
+| Top sign-off | PASS | OPEN: `routing`, `drc`, `lvs`, `slack`, `electrical` and `levels` (the partition is open) | T11 |
+| Partition setup / hold, sign-off | 0 | +21.7 ps SS / +1.4 ps FF | P8 |
+| Setup WNS, flat, SS func / shift | 0 | -63.4 ps (40 endpoints) / +57.9 ps; top alone -53.2 ps at SS (36 endpoints, sums to solve) | T11 on P8 |
+| Hold WNS, flat, SS / FF | 0 | +4.5 ps / +2.1 ps; top alone -4.2 ps at FF on one scan input | T11 on P8 |
+| Core insertion delay, flat, every flop and SRAM clock pin | at most 595 ps | 510.7 ps at SS, 345.5 ps at FF | T11 on P8 |
+| Core skew, flat | at most 100 ps | 113.8 ps at SS (open), 96.3 ps at FF | T11 on P8 |
+| Hold buffers | under 10% of cell area | partition 6.67%; top 1.79% | P8, T11 |
+| SLVT share of cells | at most 25% | partition 11.39%; top 6.35%; whole design 10.24% | P8, T11 |
+| Partition utilization | 52% | 52.60% (open) | P8 |
+| Plain channels | at most 12 um | partition 5.67 um; top 6.21 um | P8, T11 |
+| Static IR drop, 3 mW a 128x64 SRAM, 4 mW the table | 3% in total: 0.75% partition, 2.25% top | 0.75129% partition (open, 49.0 mW); 1.33% top at the bumps | P8, T11 |
+| Routing and DRC | clean | partition clean; top 0 router markers, 12 shorts and 6 DRC markers at receive pins (open) | P8, T11 |
+| Scan shift through every chain | pass | 4 of 4 partition chains, 20 of 20 top chains (16 through the partitions, 17,547 flops) | P8, T11 |
 | No control output unknown after each reset | none | none, 132 checks | `tests/fourstate/run.sh` |
-| Cell count | about 116,000 | partition 36,186; top 183,434 with the P5 partition | P7, T5 |
-| Die / partition outline | at most 87,000 um2 / 17,500 um2 | partition 134.784 x 129.6 um (17,468 um2); top 335.232 x 259.2 um (86,892 um2), not routed yet | P7, T8 |
+| Cell count | about 116,000 | partition 36,559; top 43,313; whole design 189,549 | P8, T11 |
+| Die / partition outline | at most 87,000 um2 / 17,500 um2 | partition 134.784 x 129.6 um (17,468 um2); top 335.232 x 259.2 um (86,892 um2) | P8, T11 |
 
 ## Open items
 
@@ -69,6 +69,9 @@ its figure and cause. In short:
   since commit ef495ac; no route has been run with it. The repair ran on the router's saved
   result in a session of its own after the stage stopped on a name lookup (fixed), so the stage has
   not yet run end to end in one session.
+- Flat timing (run T11 on P8) meets hold at both corners (+4.5 ps SS, +2.1 ps FF) but misses
+  setup by 63.4 ps at SS and core skew by 13.8 ps at SS (113.8 ps, the spine's flops up to 510.7
+  ps against the partitions' from 396.9 ps).
 - Top setup misses by 53.2 ps at SS on a sums-to-solve path whose launching branch is clocked 85 ps
   after the capturing one (run T11); top hold by 4.2 ps at FF on one scan input; 197 pins over the
   slew limit, up to 85.7 ps. The partition's slew margins, tried on the top, made legalization
@@ -79,7 +82,7 @@ its figure and cause. In short:
 - Partition utilization is 52.60% against 52% (run P8).
 - The partition's hold now meets sign-off (+1.4 ps at FF, run P8). The routed ECO stage
   (`flow/eco.mk`, runs E1 and E2) stays out of the Makefile, since neither of its runs routed clean.
-- The design is larger than the requirements' estimate (183,434 cells against about 116,000); the
+- The design is larger than the requirements' estimate (189,549 cells against about 116,000, run T11 on P8); the
   plan gives the size per unit.
 - Mutants: the top's draw catches 30 of 30 and 19 of 20 (control), the partition's 28 of 30 and 18
   of 20. The survivors change no specified behaviour that the bench can reach: the top's 96 and the
