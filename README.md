@@ -103,8 +103,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's tests, `signoff run` on the bench with coverage and mutants, the four-state
 reset simulation, the partition's flow through placement with the floorplan check, and
 `signoff run --early` on both levels. Its independent steps run three at a time with 4 threads
-each; it took 17 minutes 28 seconds on a clean checkout here (commit 9d8bee9), beside a
-detailed route on 12 threads.
+each; it took 15 minutes 38 seconds on a clean checkout here (commit a0cd790), beside the
+project's own checks.
 
 | Target | What it does |
 |---|---|
