@@ -184,8 +184,7 @@ the rest on 12), to judge the pin fix before a route. None of its 733 pins touch
 routing ended without overflow and the legalization after its repairs passed, but setup after the
 stage's repair is -27.8 ps (TNS -54.5 ps, T11 +2.5 ps), on the feedthrough from ``rst_n`` on the
 south edge through the north-west partition to ``rx0_bin_tready`` on the west edge, which T11
-signed off at +16.9 ps. Hold is +10.0 ps and the wirelength 440,909 um. It was not routed in this
-session.
+signed off at +16.9 ps. Hold is +10.0 ps and the wirelength 440,909 um. It has not been routed.
 
 Flat timing
 -----------

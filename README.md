@@ -37,7 +37,7 @@ typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, 960-bin blocks | 480 cycles a block | 480 (`FIGURE block_cycles`) | sign-off bench |
+| Throughput, 960-bin blocks | 480 cycles a block | 480 (`FIGURE block_cycles`) | T11 sign-off bench |
 | Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches | pass; top 98.8% and 98.2%, 30 of 30 and 19 of 20 mutants; partition 98.3% and 98.2%, 28 of 30 and 18 of 20 | T11, P8 sign-off runs |
 | Partition sign-off | PASS | OPEN: `ir` (pending), everything else passes | P8 |
 | Top sign-off | PASS | OPEN: `routing`, `drc`, `lvs`, `slack`, `electrical` and `levels` (the partition is open) | T11 |
