@@ -116,7 +116,7 @@ export GND_NETS_VOLTAGES =
 EQ_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(EQ_RESULTS)/1_1_yosys_canonicalize.rtlil: $(LEVEL_DIR)/config.mk
 $(EQ_RESULTS)/2_1_floorplan.odb: $(LEVEL_DIR)/config.mk $(LEVEL_DIR)/tracks.tcl $(COMMON_DIR)/scan_swap.tcl
-$(EQ_RESULTS)/2_4_floorplan_pdn.odb: $(LEVEL_DIR)/supply_pins.tcl
+$(EQ_RESULTS)/2_4_floorplan_pdn.odb: $(LEVEL_DIR)/supply_pins.tcl $(LEVEL_DIR)/pdn.tcl
 $(EQ_RESULTS)/3_2_place_iop.odb: $(LEVEL_DIR)/pin_clearance.tcl
 $(EQ_RESULTS)/3_3_place_gp.odb: $(COMMON_DIR)/scan_stitch.tcl
 $(EQ_RESULTS)/4_1_cts.odb: $(COMMON_DIR)/post_cts.tcl $(COMMON_DIR)/free_hold_cells.tcl $(COMMON_DIR)/pre_cts.tcl

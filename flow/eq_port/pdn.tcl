@@ -37,6 +37,27 @@ add_straps core M5 [expr {double([$die xMin]) / $dbu}] [expr {double([$die xMax]
 add_straps core M6 [expr {double([$die yMin]) / $dbu}] [expr {double([$die yMax]) / $dbu}] \
   [expr {double([$core yMin]) / $dbu}] [expr {double([$core yMax]) / $dbu}] 4.352 0.288 \
   -extend_to_boundary
+# Row ends beside the SRAMs. The rows east of the second SRAM column begin between x = 49.0 and
+# 50.1 um, while the nearest VSS strap over them stands at 53.9 um, so the rails' first 4 um hang
+# from one end. Run P8's sign-off read its worst drop there: 0.75129% on VSS at a BUFx24 of the
+# clock tree at the row's west end. One more VSS strap just east of the latest row start feeds
+# those rail ends. It is the only strap that breaks the M5 grid's symmetry; the block's supply
+# pins, and so what the top sees, are its M6 straps alone.
+set row_start 0
+foreach row [$block getRows] {
+  set x [expr {double([[$row getBBox] xMin]) / $dbu}]
+  if {$x > 40.0 && $x < 60.0 && $x > $row_start} {
+    set row_start $x
+  }
+}
+if {$row_start == 0} {
+  error "pdn: found no row that begins east of the second SRAM column"
+}
+# Center on an M5 track (0.024 + k * 0.048 um) at least 0.3 um east of the latest row start
+set end_strap [expr {0.024 + 0.048 * ceil(($row_start + 0.3 - 0.024) / 0.048)}]
+add_pdn_stripe -grid core -layer M5 -nets VSS -width 0.12 -pitch 5.376 -number_of_straps 1 \
+  -offset [format %.3f [expr {$end_strap - double([$core xMin]) / $dbu}]] -extend_to_boundary
+puts "pdn: VSS strap at x = [format %.3f $end_strap] um beside row starts up to $row_start um"
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
