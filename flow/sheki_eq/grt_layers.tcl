@@ -16,3 +16,11 @@ pad_table_apron
 # their gaps unless legalization must move them, so mostly the new cells fill one-site gaps. The
 # apron keeps its own padding.
 set ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) 0
+
+# Slew margin of this stage's repair
+# Global-route estimates read slews short of the extracted layout's: run T11 ended global routing
+# with its worst load at 330.6 ps, and its final report and sign-off read 405.7 ps on ten nets of
+# 10 to 79 loads (197 pins over the 320 ps limit at SS). This stage's repair_design therefore
+# keeps 20% from the limit. Placement keeps none, since the margins at every stage added enough
+# buffers to a spine that global placement packs to 91% that legalization failed (DPL-0036).
+set ::env(SLEW_MARGIN) 20
