@@ -9,6 +9,7 @@ SHEKI_EQ_RESULTS = build/sheki_eq/results/asap7/sheki_eq/base
 
 include flow/Makefile.inc
 $(eval $(call level_flow,sheki_eq))
+include flow/eco.mk
 
 .PHONY: checks bumps sheki_eq-check-gp eq_port-abstract-placed eq_port-abstract-cts test ci model-test cases bench mutants coverage fourstate ci-flow early early-eq_port early-sheki_eq signoff
 
@@ -135,7 +136,7 @@ early-eq_port:
 	signoff run signoff/eq_port.toml --early $(EQ_PORT_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES)
 
 early-sheki_eq: sheki_eq-trial-synth
-	$(call ci_run,$@) signoff run signoff/sheki_eq.toml --early $(SHEKI_EQ_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES)
+	$(call ci_run,$@) signoff run signoff/sheki_eq.toml --early $(SHEKI_EQ_RESULTS)/1_2_yosys.v -D partition_run=base -j $(SIGNOFF_CORES)
 	$(call ci_pass,$@)
 
 # the top's floorplan and scan targets on its globally placed database
@@ -152,8 +153,9 @@ bumps:
 		signoff/sheki_eq.power.toml
 
 # full sign-off of both levels, partition first, then the project's own checks; every step runs,
-# and the target fails if any of them failed
-signoff: eq_port-abstract sheki_eq-final
+# and the target fails if any of them failed. The top is placed and routed on the partition's
+# routed views, and each level is closed by its routed ECO (flow/eco.mk), whose results sign off.
+signoff: eq_port-abstract sheki_eq-final sheki_eq-eco
 	status=0; \
 	signoff run signoff/eq_port.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/sheki_eq.toml -j $(SIGNOFF_CORES) || status=1; \

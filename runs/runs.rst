@@ -239,3 +239,23 @@ routing overflow and DRC the router's violation count; both stay "not run" until
      - 0
      - not run
      - 440,909 um global-routing wirelength
+   * - P9
+     - ``eq_port``
+     - GDS and views; full sign-off run (setup and a stale pending row fail)
+     - -11.4 (sign-off)
+     - -11.4 (sign-off)
+     - +34.5 (sign-off)
+     - +0.55 (sign-off)
+     - 0
+     - 0
+     - 4,698 um2 cells, 52.57%
+   * - E3
+     - ``eq_port``
+     - routed ECO of P9 (4 SLVT swaps, no cell moved); SIGNOFF PASS
+     - +6.2 (sign-off)
+     - 0 (sign-off)
+     - +34.5 (sign-off)
+     - +0.55 (sign-off)
+     - 0
+     - 0
+     - 4,698 um2 cells, 52.57%

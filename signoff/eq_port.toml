@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/eq_port/results/asap7/eq_port/base/1_2_yosys.v"
-odb = "build/eq_port/results/asap7/eq_port/base/6_final.odb"
-gds = "build/eq_port/results/asap7/eq_port/base/6_final.gds"
+odb = "build/eq_port/results/asap7/eq_port/eco/6_final.odb"
+gds = "build/eq_port/results/asap7/eq_port/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"

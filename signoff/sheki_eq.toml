@@ -2,10 +2,16 @@ include = ["signoff/sheki_eq.limits.toml", "signoff/sheki_eq.power.toml"]
 design = "designs/sheki_eq.json"
 patience = 4
 
+# The partition's results that the top reads: those of its routed ECO, whose views and layout sign
+# off. CI's early run on the top's trial synthesis names base, where it writes views of the placed
+# partition (Makefile, early-sheki_eq).
+[vars]
+partition_run = "eco"
+
 [files]
 synth = "build/sheki_eq/results/asap7/sheki_eq/base/1_2_yosys.v"
-odb = "build/sheki_eq/results/asap7/sheki_eq/base/6_final.odb"
-gds = "build/sheki_eq/results/asap7/sheki_eq/base/6_final.gds"
+odb = "build/sheki_eq/results/asap7/sheki_eq/eco/6_final.odb"
+gds = "build/sheki_eq/results/asap7/sheki_eq/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -73,6 +79,6 @@ reason = "scan flops are swapped and chains stitched by the flow after synthesis
 # the hardened partition, from its own flow
 [[macro]]
 name = "eq_port"
-lef = "build/eq_port/results/asap7/eq_port/base/eq_port.lef"
-lib = { slow = "build/eq_port/results/asap7/eq_port/base/eq_port_WC.lib", fast = "build/eq_port/results/asap7/eq_port/base/eq_port_BC.lib", typical = "build/eq_port/results/asap7/eq_port/base/eq_port_TC.lib" }
-gds = "build/eq_port/results/asap7/eq_port/base/6_final.gds"
+lef = "build/eq_port/results/asap7/eq_port/$partition_run/eq_port.lef"
+lib = { slow = "build/eq_port/results/asap7/eq_port/$partition_run/eq_port_WC.lib", fast = "build/eq_port/results/asap7/eq_port/$partition_run/eq_port_BC.lib", typical = "build/eq_port/results/asap7/eq_port/$partition_run/eq_port_TC.lib" }
+gds = "build/eq_port/results/asap7/eq_port/$partition_run/6_final.gds"

@@ -10,7 +10,7 @@ usage() {
 }
 
 checks=flow/checks
-partition_odb=build/eq_port/results/asap7/eq_port/base/6_final.odb
+partition_odb=build/eq_port/results/asap7/eq_port/eco/6_final.odb
 failed=()
 
 openroad_python() {

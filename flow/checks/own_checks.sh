@@ -4,8 +4,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-EQ_PORT_ODB=build/eq_port/results/asap7/eq_port/base/6_final.odb
-SHEKI_EQ_ODB=build/sheki_eq/results/asap7/sheki_eq/base/6_final.odb
+EQ_PORT_ODB=build/eq_port/results/asap7/eq_port/eco/6_final.odb
+SHEKI_EQ_ODB=build/sheki_eq/results/asap7/sheki_eq/eco/6_final.odb
 PENDING=${PENDING:-signoff/pending}
 out=build/checks
 mkdir -p "$out"

@@ -1,8 +1,8 @@
 # Hand-off views of eq_port and sheki_eq from the flow's routed results, in HANDOFF_DIR/NAME
 
 HANDOFF_DIR ?= build/handoff
-HANDOFF_PORT_RUN ?= $(eq_port_RESULTS)
-HANDOFF_TOP_RUN ?= $(sheki_eq_RESULTS)
+HANDOFF_PORT_RUN ?= $(eq_port_ECO_RESULTS)
+HANDOFF_TOP_RUN ?= $(sheki_eq_ECO_RESULTS)
 HANDOFF_CORES ?= 2
 
 handoff_out = $(abspath $(HANDOFF_DIR))

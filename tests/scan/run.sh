@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-PARTITION_DEFAULT=build/eq_port/results/asap7/eq_port/base/6_final.odb
+PARTITION_DEFAULT=build/eq_port/results/asap7/eq_port/eco/6_final.odb
 SIMULATION_LIMIT=1500
 
 usage() {

@@ -80,8 +80,11 @@ its figure and cause. In short:
   buffer at the end of a row beside an SRAM column, whose nearest M2 to M5 via stack is 3.4 um away
   (run P8); a fix changes the grid or the tree and rebuilds both levels.
 - Partition utilization is 52.60% against 52% (run P8).
-- The partition's hold now meets sign-off (+1.4 ps at FF, run P8). The routed ECO stage
-  (`flow/eco.mk`, runs E1 and E2) stays out of the Makefile, since neither of its runs routed clean.
+- Each level ends with a routed ECO stage (`flow/eco.mk`, `flow/common/eco.tcl`): SLVT swaps on
+  the paths below the setup margin, larger drivers or a split buffer on nets over the slew limit,
+  and delay cells in front of the pins that miss hold, placed and routed only where cells moved.
+  Its results are what sign-off reads. On the partition (run E3) it made four swaps and moved no
+  cell; its hold cells and reroute were last routed in runs E1 and E2, which did not finish.
 - The design is larger than the requirements' estimate (189,549 cells against about 116,000, run T11 on P8); the
   plan gives the size per unit.
 - Mutants: the top's draw catches 30 of 30 and 19 of 20 (control), the partition's 28 of 30 and 18
@@ -115,7 +118,8 @@ project's own checks.
 | `make eq_port-check` | holds the placed partition to the floorplan and scan targets |
 | `make early` | `signoff run --early` on both levels |
 | `make bumps` | regenerates the top's bump feed points (`signoff/sheki_eq.power.toml`) from its floorplan |
-| `make signoff` | both levels to GDS and views, `signoff run` in full on each, partition first, then the project's own checks |
+| `make eq_port-eco`, `make sheki_eq-eco` | a level's routed ECO, into `build/NAME/results/asap7/NAME/eco`; `make eq_port-eco-abstract` writes the partition's views from it |
+| `make signoff` | both levels to GDS, views and their routed ECO, `signoff run` in full on each ECO result, partition first, then the project's own checks |
 | `make checks` | the project's own checks alone, on what is built |
 
 The project's own checks (`flow/checks/own_checks.sh`) cover what `signoff` doesn't measure: the scan
