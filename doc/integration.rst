@@ -249,7 +249,8 @@ Views
 -----
 
 ``make views`` writes the hand-off views of each level to ``build/handoff/NAME/`` and lists them in
-``manifest.tsv`` there, with the run and commit that each comes from. They are ``NAME.gds``,
+``manifest.tsv`` there, with the run and commit that each comes from. They come from each level's
+routed ECO result (``build/NAME/results/asap7/NAME/eco``), which is what sign-off reads. They are ``NAME.gds``,
 the abstract ``NAME.lef`` (the top's with the notch cut out of its obstructions), Liberty in
 ``NAME_SS.lib``, ``NAME_TT.lib`` and ``NAME_FF.lib``, the netlists ``NAME.v`` and ``NAME_pg.v``
 (with supply pins), ``NAME_SS.spef`` and ``NAME_FF.spef``, and ``NAME_func.sdc`` and

@@ -14,6 +14,12 @@ ECO_SETUP_MARGIN ?= 5
 # from it for the rerouted wires of the cells that grow.
 ECO_SLEW_LIMIT ?= 320
 ECO_SLEW_MARGIN ?= 15
+ECO_SLEW_FIX_MARGIN ?= 15
+# Port registers: sign-off's limit on their clock arrivals about the mean (ASAP7: 5% of the period),
+# the margin that the resize step keeps, and how far it looks for a leaf net; 0 turns it off.
+ECO_PORT_SKEW ?= 0
+ECO_PORT_SKEW_MARGIN ?= 15
+ECO_RECLOCK_REACH ?= 20
 # Buffer that takes over the far loads of a net that the largest driver does not clear
 ECO_SPLIT_BUFFER ?= BUFx12f_ASAP7_75t_L
 ECO_DELAY_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
@@ -35,6 +41,9 @@ $(1)_ECO_SPEF_FF ?= $$(abspath $$($(1)_ECO_SIGNOFF))/parasitics/FF.spef
 $(1)_ECO_RESIZE ?= 0
 $(1)_ECO_HOLD_SHARED ?= 1
 $(1)_ECO_HOLD_MARGIN ?= $(ECO_HOLD_MARGIN)
+$(1)_ECO_SLEW_MARGIN ?= $(ECO_SLEW_MARGIN)
+$(1)_ECO_SLEW_FIX_MARGIN ?= $(ECO_SLEW_FIX_MARGIN)
+$(1)_ECO_PORT_SKEW ?= $(ECO_PORT_SKEW)
 $(1)_ECO_VARS ?=
 $(1)_ECO_INPUTS ?=
 $(1)_ECO_RUN = $$($(1)_ORFS) $$($(1)_ECO_VARS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl \
@@ -42,7 +51,8 @@ $(1)_ECO_RUN = $$($(1)_ORFS) $$($(1)_ECO_VARS) FLOW_VARIANT=eco run RUN_SCRIPT=$
 	ECO_SETUP_FILE=$$($(1)_ECO_RESULTS)/eco_setup_slack.txt ECO_EDITS_FILE=$$($(1)_ECO_RESULTS)/eco_edits.txt \
 	ECO_REFUSED_FILE=$$($(1)_ECO_RESULTS)/eco_refused.txt \
 	ECO_RESIZE_FILE=$$(if $$(filter 1,$$($(1)_ECO_RESIZE)),$$($(1)_ECO_RESULTS)/eco_resizes.txt) \
-	ECO_HOLD_SHARED=$$($(1)_ECO_HOLD_SHARED) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) \
+	ECO_HOLD_SHARED=$$($(1)_ECO_HOLD_SHARED) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$$($(1)_ECO_SLEW_MARGIN) ECO_SLEW_FIX_MARGIN=$$($(1)_ECO_SLEW_FIX_MARGIN) \
+	ECO_PORT_SKEW=$$($(1)_ECO_PORT_SKEW) ECO_PORT_SKEW_MARGIN=$(ECO_PORT_SKEW_MARGIN) ECO_RECLOCK_REACH=$(ECO_RECLOCK_REACH) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) \
 	ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLOW_RATIO=$(ECO_SLOW_RATIO) \
 	"ECO_DELAY_CELLS=$(ECO_DELAY_CELLS)" ECO_ROOM_WINDOW=$(ECO_ROOM_WINDOW) ECO_ROOM_DENSITY=$(ECO_ROOM_DENSITY) \
 	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS)
@@ -129,4 +139,10 @@ sheki_eq_ECO_SPEF_SS = $(sheki_eq_ECO_SOURCE)/6_final.spef
 sheki_eq_ECO_SPEF_FF = $(sheki_eq_ECO_SOURCE)/6_final.spef
 sheki_eq_ECO_RESIZE = 1
 sheki_eq_ECO_HOLD_SHARED = 0
+# A driver that grows is placed and routed anew with all its loads: in run E4 one net of 80 loads
+# that the resize step had cleared at 305 ps read 337.8 ps at sign-off, so the top sizes a driver
+# that grows for 50 ps below the limit where a size reaches it.
+sheki_eq_ECO_SLEW_FIX_MARGIN = 50
+# Run E4 left one register on a port path 54.5 ps after the mean at SS (u_spine.meta_delay[140]).
+sheki_eq_ECO_PORT_SKEW = 50
 $(eval $(call level_eco,sheki_eq))

@@ -96,8 +96,23 @@ proc apply_resize {line} {
     }
     return [sta::sta_to_db_inst $cell]
   }
+  if {$kind eq "reclock"} {
+    lassign $line kind cell_name pin_name before after
+    set iterm [$block findITerm [string map {\\ {}} $cell_name]/$pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [[$block findInst $cell_name] findITerm $pin_name]
+    }
+    if {[[$iterm getNet] getName] ne $before} {
+      error "ECO: $cell_name/$pin_name is on [[$iterm getNet] getName], not $before as the resize step found it"
+    }
+    $iterm disconnect
+    $iterm connect [$block findNet $after]
+    lappend ::reclocked_nets $before $after
+    return ""
+  }
   error "ECO: unknown resize line: $line"
 }
+set ::reclocked_nets {}
 set resized_cells {}
 if {$step ni {resize check}} {
   foreach line [resize_lines] {
@@ -174,9 +189,16 @@ if {$step eq "check"} {
 # hardened blocks have no twin here. Rounds repeat while swaps remain and endpoints stay below.
 if {$step eq "resize"} {
   set resizes {}
+  # A net is repaired when a load is over the limit less ECO_SLEW_MARGIN; the driver that grows
+  # is then sized to clear the limit less ECO_SLEW_FIX_MARGIN where a size does, since the grown
+  # cell and its net are placed and routed anew.
   set slew_target [expr {$::env(ECO_SLEW_LIMIT) - $::env(ECO_SLEW_MARGIN)}]
+  set fix_target [expr {$::env(ECO_SLEW_LIMIT) - $::env(ECO_SLEW_FIX_MARGIN)}]
   set_max_transition $slew_target [current_design]
-  proc slew_violators {} {
+  proc slew_violators {{target ""}} {
+    if {$target ne ""} {
+      set_max_transition $target [current_design]
+    }
     sta::redirect_string_begin
     report_check_types -max_slew -violators
     set text [sta::redirect_string_end]
@@ -186,8 +208,12 @@ if {$step eq "resize"} {
         dict set pins $pin $slack
       }
     }
+    if {$target ne ""} {
+      set_max_transition $::slew_target [current_design]
+    }
     return $pins
   }
+  set ::slew_target $slew_target
   proc larger_masters {master} {
     if {![regexp {^([A-Z0-9]+)x(\d+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> kind size fast suffix]} {
       return {}
@@ -209,26 +235,47 @@ if {$step eq "resize"} {
     }
     set drivers {}
     dict for {pin_name slack} $violators {
-      set net [get_nets -of_objects [get_pins $pin_name]]
+      # An output port's load is named as the port
+      set load [get_pins -quiet $pin_name]
+      if {$load ne ""} {
+        set net [get_nets -of_objects $load]
+      } elseif {[get_ports -quiet $pin_name] ne ""} {
+        set net [get_nets $pin_name]
+      } else {
+        error "ECO: the slew report names $pin_name, which is neither a pin nor a port"
+      }
       set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
       if {[llength $driver] != 1} {
         puts "ECO: $pin_name: its net [get_full_name $net] has no cell driver"
         continue
       }
-      dict lappend drivers [get_full_name [get_cells -of_objects $driver]] $pin_name
+      set driver_cell [get_cells -of_objects $driver]
+      set cell_of([get_full_name $driver_cell]) $driver_cell
+      dict lappend drivers [get_full_name $driver_cell] $pin_name
     }
     set changed 0
     dict for {cell_name loads} $drivers {
-      set cell [get_cells $cell_name]
+      set cell $cell_of($cell_name)
       set before [get_property $cell ref_name]
       set chosen ""
+      set cleared ""
       foreach master [larger_masters $before] {
         replace_cell $cell $master
         set left [dict filter [slew_violators] script {pin_name slack} {expr {$pin_name in $loads}}]
         set chosen $master
-        if {![dict size $left]} {
+        if {![dict size $left] && $cleared eq ""} {
+          set cleared $master
+        }
+        set tight [dict filter [slew_violators $fix_target] script {pin_name slack} {expr {$pin_name in $loads}}]
+        if {![dict size $tight]} {
           break
         }
+      }
+      # Without a size that clears the tighter target, the smallest that clears the repair target
+      if {$chosen ne "" && [dict size $tight] && $cleared ne ""} {
+        replace_cell $cell $cleared
+        set chosen $cleared
+        set left {}
       }
       if {$chosen eq ""} {
         puts "ECO: $cell_name ($before) has no larger size for [llength $loads] loads"
@@ -248,6 +295,11 @@ if {$step eq "resize"} {
   set left [slew_violators]
   set drivers {}
   dict for {pin_name slack} $left {
+    # Ports stay on their driver's net
+    if {[get_pins -quiet $pin_name] eq ""} {
+      puts "ECO: $pin_name is a port and keeps its driver"
+      continue
+    }
     set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"]
     if {[llength $driver] == 1} {
       dict lappend drivers [get_full_name $driver] $pin_name
@@ -274,6 +326,138 @@ if {$step eq "resize"} {
   # The new nets have no parasitics yet: the edit step's extraction times them.
   set left [slew_violators]
   puts "ECO: [dict size $left] pins over $slew_target ps at SS after the slew rounds"
+
+  # Port registers
+  # Sign-off holds the clock arrival of each register on a port path within ECO_PORT_SKEW ps of
+  # their mean, at every corner. A register further off than that less ECO_PORT_SKEW_MARGIN moves
+  # its clock pin to the nearest leaf net of its own branch (the same clock gate, or none) whose
+  # sinks arrive nearest the mean, within ECO_RECLOCK_REACH um. The hold and verify steps time it.
+  if {$::env(ECO_PORT_SKEW) > 0} {
+    set limit [expr {$::env(ECO_PORT_SKEW) - $::env(ECO_PORT_SKEW_MARGIN)}]
+    set reach [$block micronsToDbu $::env(ECO_RECLOCK_REACH)]
+    proc clock_pin_of {inst} {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "POWER" && [[$iterm getMTerm] getSigType] ne "GROUND"
+            && [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          return $iterm
+        }
+      }
+      return ""
+    }
+    # The timer's pin of a database pin: the database escapes bus brackets in names, the timer not
+    proc iterm_pin {iterm} {
+      return [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+    }
+    # The clock gate or root that a clock net hangs from, through buffers
+    proc clock_branch {net} {
+      while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {![string match *BUF* [[$inst getMaster] getName]]} {
+          return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+      }
+      return ""
+    }
+    # The registers at the ends of timed paths from the inputs and to the outputs
+    set port_pins {}
+    foreach path [find_timing_paths -path_delay max -from [all_inputs -no_clocks] \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      lappend port_pins [get_full_name [get_property $path endpoint]]
+    }
+    foreach path [find_timing_paths -path_delay max -to [all_outputs] \
+                    -group_path_count 100000 -endpoint_path_count 100] {
+      lappend port_pins [get_full_name [get_property $path startpoint]]
+    }
+    set port_registers {}
+    foreach name [lsort -unique $port_pins] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[[$inst getMaster] isBlock] || [clock_pin_of $inst] eq ""} {
+        continue
+      }
+      dict set port_registers [$inst getName] $inst
+    }
+    # Arrivals by clock, from each register's clock pin
+    set arrivals {}
+    dict for {name inst} $port_registers {
+      set iterm [clock_pin_of $inst]
+      set pin [iterm_pin $iterm]
+      set clocks [get_property $pin clocks]
+      set arrival [get_property $pin arrival_max_rise]
+      if {[llength $clocks] != 1 || ![string is double -strict $arrival]} {
+        continue
+      }
+      dict lappend arrivals [get_name $clocks] [list $inst $arrival]
+    }
+    dict for {clock entries} $arrivals {
+      set values [lmap entry $entries {lindex $entry 1}]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts [format "ECO: %d registers on %s port paths, arrivals %.1f to %.1f ps, mean %.1f ps" \
+              [llength $values] $clock [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+      foreach entry $entries {
+        lassign $entry inst arrival
+        if {abs($arrival - $mean) <= $limit} {
+          continue
+        }
+        set iterm [clock_pin_of $inst]
+        set own [$iterm getNet]
+        set branch [clock_branch $own]
+        set box [$inst getBBox]
+        set best ""
+        foreach net [$block getNets] {
+          if {[$net getSigType] ne "CLOCK" || $net eq $own} {
+            continue
+          }
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL" || ![string match *BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+          }
+          set sink ""
+          foreach other [$net getITerms] {
+            if {[$other isInputSignal] && ![string match *BUF* [[[$other getInst] getMaster] getName]]} {
+              set sink $other
+              break
+            }
+          }
+          if {$sink eq ""} {
+            continue
+          }
+          set sink_box [[$sink getInst] getBBox]
+          set distance [expr {abs([$sink_box xMin] - [$box xMin]) + abs([$sink_box yMin] - [$box yMin])}]
+          if {$distance > $reach || [clock_branch $net] ne $branch} {
+            continue
+          }
+          set other_arrival [get_property [iterm_pin $sink] arrival_max_rise]
+          if {![string is double -strict $other_arrival]} {
+            continue
+          }
+          set off [expr {abs($other_arrival - $mean)}]
+          if {$best eq "" || $off < [lindex $best 1]} {
+            set best [list $net $off $other_arrival]
+          }
+        }
+        if {$best eq "" || [lindex $best 1] >= abs($arrival - $mean)} {
+          puts [format "ECO: %s on %s at %.1f ps, %.1f ps from the mean, has no nearer leaf net" \
+                  [$inst getName] $clock $arrival [expr {$arrival - $mean}]]
+          continue
+        }
+        lassign $best net off other_arrival
+        set line [list reclock [$inst getName] [[$iterm getMTerm] getName] [$own getName] [$net getName]]
+        apply_resize $line
+        lappend resizes $line
+        puts [format "ECO: %s moves from %s (%.1f ps) to %s (%.1f ps), mean %.1f ps" [$inst getName] \
+                [$own getName] $arrival [$net getName] $other_arrival $mean]
+      }
+    }
+  }
 
   proc vt_twin {master} {
     if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base]} {
@@ -643,13 +827,15 @@ if {$setup < $floor} {
 
 set new_cells [concat $new_cells $resized_cells]
 # Swaps of the threshold voltage alone keep every cell in its place and its wires, so without
-# new or grown cells the layout is only filled again.
-if {[llength $new_cells]} {
+# new or grown cells or moved clock pins the layout is only filled again.
+if {[llength $new_cells] || [llength $::reclocked_nets]} {
   # Legalization
   # Every other cell is locked, so that only the delay cells and the cells that grew move, and gets
   # its own status back. They keep a site free on both sides for the router's pin access.
   # The database escapes the brackets of bus bits in names, and the timer looks names up without.
-  set_placement_padding -instances [lmap inst $new_cells {string map {\\ {}} [$inst getName]}] -left 1 -right 1
+  if {[llength $new_cells]} {
+    set_placement_padding -instances [lmap inst $new_cells {string map {\\ {}} [$inst getName]}] -left 1 -right 1
+  }
   foreach inst [$block getInsts] {
     set status([$inst getName]) [$inst getPlacementStatus]
     if {$inst ni $new_cells} {
@@ -664,8 +850,11 @@ if {[llength $new_cells]} {
   }
   check_placement -verbose
 
-  # Nets to reroute
+  # Nets to reroute: those of the new and grown cells, and the clock nets that gained or lost a pin
   set reroute {}
+  foreach name $::reclocked_nets {
+    dict set reroute $name [$block findNet $name]
+  }
   foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -139,8 +139,8 @@ same markers at every iteration; runs at other counts were not compared.
     make views
 
 writes what chip integration receives for each level to `build/handoff/eq_port/` and
-`build/handoff/sheki_eq/`, from the routed results of both flows and the partition's views of
-`make eq_port-abstract`. None of it is committed.
+`build/handoff/sheki_eq/`, from the routed ECO results of both levels and the partition's views of
+`make eq_port-eco-abstract`. None of it is committed.
 
 | File | Content |
 |---|---|
