@@ -259,3 +259,33 @@ routing overflow and DRC the router's violation count; both stay "not run" until
      - 0
      - 0
      - 4,698 um2 cells, 52.57%
+   * - T13
+     - ``sheki_eq``
+     - GDS on partition run P9 (final report of the flow)
+     - -73.5 (final report)
+     - -879.6 (final report)
+     - not read
+     - 0 misses (final report)
+     - 0
+     - 0 router markers at iteration 22
+     - 43,394 logic cells after the ECO; 443,190 um global-routing wirelength
+   * - E4
+     - ``sheki_eq``
+     - routed ECO of T13 (2 drivers grown, 171 SLVT swaps, 3 delay cells); full sign-off run (slew and port skew open)
+     - +1.8 (sign-off)
+     - 0 (sign-off)
+     - not read
+     - +5.1 (sign-off)
+     - 0
+     - 0 (sign-off DRC clean, LVS clean)
+     - 6,572 um2 cells
+   * - E5
+     - ``sheki_eq``
+     - routed ECO of T13 again (2 drivers grown for a 50 ps margin, 2 clock pins moved, 171 SLVT swaps, 3 delay cells); SIGNOFF PASS
+     - +1.9 (sign-off)
+     - 0 (sign-off)
+     - not read
+     - +5.2 (sign-off)
+     - 0
+     - 0 (sign-off DRC clean, LVS clean)
+     - 6,572 um2 cells

@@ -14,16 +14,16 @@ eq_port,synth_cells,33433
 eq_port,timed_endpoints,13690
 eq_port,wire_length_um,209261
 sheki_eq,bench_block_cycles,480
-sheki_eq,cell_area_um2,6553.55
+sheki_eq,cell_area_um2,6572.37
 sheki_eq,core_area_um2,86892.1
 sheki_eq,die_area_um2,86892.1
 sheki_eq,excepted_endpoints,518
 sheki_eq,exceptions,11
-sheki_eq,hold_slack_ns,-0.004169
+sheki_eq,hold_slack_ns,0.005206
 sheki_eq,max_delays_ns,6.35
 sheki_eq,period_ns,1
-sheki_eq,power_mw,222.097
-sheki_eq,setup_slack_ns,-0.053157
+sheki_eq,power_mw,222.018
+sheki_eq,setup_slack_ns,0.001899
 sheki_eq,synth_cells,41619
 sheki_eq,timed_endpoints,26189
-sheki_eq,wire_length_um,352455
+sheki_eq,wire_length_um,362224

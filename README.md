@@ -9,17 +9,17 @@ ports, solves every pair, compensates the shaping filter from a `fakeram_256x64`
 equalized pair per cycle to the IDFT. Configuration, status and the filter table sit behind a
 32-bit AHB-Lite slave on the 400 MHz fabric clock.
 
-![sheki_eq (run T11): four eq_port copies around the spine, the spine's cells coloured by unit, the filter table in its south-east and the notch at its north end](runs/sheki_eq_routed.png)
+![sheki_eq (run T13 with its ECO E5): four eq_port copies around the spine, the spine's cells coloured by unit, the filter table in its south-east and the notch at its north end](runs/sheki_eq_routed.png)
 
-The design is not signed off. Both levels were rebuilt from an empty build folder and taken to
-GDS and through a full `signoff run`. The partition's run (P8) passes everything but the static IR
-drop, which is 0.0013 points over its 0.75% share at one clock buffer beside an SRAM, and misses the
-utilization target by 0.60 points. The top's run (T11) is the first whose route stage, with its repair, ended
-without a router marker. It still shows 12 shorts, 2 LVS shorts and 6 DRC markers, all at receive pins that the pin
-placer set against the ends of the grid's M6 straps; the pin constraints now keep them clear
-(commit ef495ac), which has not been routed yet. The top also misses setup by 53.2 ps at SS on a
-path between two clock branches, hold by 4.2 ps at FF on one scan input, and the slew limit on 197
-pins. Every open item stands in `signoff/pending` with its figure and cause.
+Both levels sign off: `signoff run` gives SIGNOFF PASS for the partition (run P9 with its routed
+ECO E3) and for the top (run T13 with its routed ECO E5), each on its own routed database, GDS and
+views. Each level's flow ends in a routed ECO stage that swaps cells to their SLVT twins on paths
+short of setup, grows drivers for slew, moves the clock pins of port registers that arrive far
+from the mean and adds delay cells for hold, then routes what moved (`flow/eco.mk`). The project's
+own checks still hold two items open: flat timing across both levels and the partition's
+utilization (52.57% against 52%); they stand in `signoff/pending` with their figures and causes.
+These results come from stage-by-stage runs of the make targets; the release run, one clean
+`make signoff` from an empty build folder, has not been made yet.
 
 The RTL is frozen at commit f5a4cbe: a later RTL change needs a reason from a report, a review or a
 failing test. One has been made since: the compensation's gain product and carry-propagate sum are
@@ -29,64 +29,49 @@ SS in run T5.
 ## Targets and results
 
 Figures come from the runs named in the last column; each run's record in `runs/` names the
-files that built it (partition run P8 from the configuration of commit 6a9d152, top run T11 from
-the flow of commit 04c4c40 on partition run P8). Sign-off figures come from `signoff run` with
+files that built it (partition run P9 with its ECO E3, top run T13 with its ECO E5 on them, flow of
+commit 7e2d2de). Sign-off figures come from `signoff run` with
 extracted parasitics; flat figures from `flow/checks/flat_timing.sh` on the sign-off runs'
 netlists and parasitics (both levels, SPEF per copy). Paths through the SRAMs rest on their
 typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, 960-bin blocks | 480 cycles a block | 480 (`FIGURE block_cycles`) | T11 sign-off bench |
-| Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches | pass; top 98.8% and 98.2%, 30 of 30 and 19 of 20 mutants; partition 98.3% and 98.2%, 28 of 30 and 18 of 20 | T11, P8 sign-off runs |
-| Partition sign-off | PASS | OPEN: `ir` (pending), everything else passes | P8 |
-| Top sign-off | PASS | OPEN: `routing`, `drc`, `lvs`, `slack`, `electrical` and `levels` (the partition is open) | T11 |
-| Partition setup / hold, sign-off | 0 | +21.7 ps SS / +1.4 ps FF | P8 |
-| Setup WNS, flat, SS func / shift | 0 | -63.4 ps (40 endpoints) / +57.9 ps; top alone -53.2 ps at SS (36 endpoints, sums to solve) | T11 on P8 |
-| Hold WNS, flat, SS / FF | 0 | +4.5 ps / +2.1 ps; top alone -4.2 ps at FF on one scan input | T11 on P8 |
-| Core insertion delay, flat, every flop and SRAM clock pin | at most 595 ps | 510.7 ps at SS, 345.5 ps at FF | T11 on P8 |
-| Core skew, flat | at most 100 ps | 113.8 ps at SS (open), 96.3 ps at FF | T11 on P8 |
-| Hold buffers | under 10% of cell area | partition 6.67%; top 1.79% | P8, T11 |
-| SLVT share of cells | at most 25% | partition 11.39%; top 6.35%; whole design 10.24% | P8, T11 |
-| Partition utilization | 52% | 52.60% (open) | P8 |
-| Plain channels | at most 12 um | partition 5.67 um; top 6.21 um | P8, T11 |
-| Static IR drop, 3 mW a 128x64 SRAM, 4 mW the table | 3% in total: 0.75% partition, 2.25% top | 0.75129% partition (open, 49.0 mW); 1.33% top at the bumps | P8, T11 |
-| Routing and DRC | clean | partition clean; top 0 router markers, 12 shorts and 6 DRC markers at receive pins (open) | P8, T11 |
-| Scan shift through every chain | pass | 4 of 4 partition chains, 20 of 20 top chains (16 through the partitions, 17,547 flops) | P8, T11 |
+| Throughput, 960-bin blocks | 480 cycles a block | 480 (`FIGURE block_cycles`) | E5 sign-off bench |
+| Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches | pass; top 30 of 30 and 19 of 20 mutants; partition 98.27% and 98.24%, 28 of 30 and 18 of 20 | E5, E3 sign-off runs |
+| Partition sign-off | PASS | PASS, 28 checks | P9 with E3 |
+| Top sign-off | PASS | PASS, 29 checks | T13 with E5 |
+| Partition setup / hold, sign-off | 0 | +6.2 ps SS / +0.55 ps FF; top +1.9 ps SS / +5.2 ps FF | E3, E5 |
+| Setup WNS, flat, SS func / shift | 0 | -43.6 ps at SS func (5 endpoints, scan inputs into the partitions; open) | E5 on E3 |
+| Hold WNS, flat, SS / FF | 0 | +24.1 ps / +2.7 ps | E5 on E3 |
+| Core insertion delay, flat, every flop and SRAM clock pin | at most 595 ps | 525.6 ps at SS, 350.1 ps at FF | E5 on E3 |
+| Core skew, flat | at most 100 ps | 115.5 ps at SS and 106.3 ps at FF (open) | E5 on E3 |
+| Hold buffers | under 10% of cell area | partition 6.57%; top 1.67% | E3, E5 |
+| SLVT share of cells | at most 25% | partition 11.44%; top 6.71%; whole design 10.35% | E3, E5 |
+| Partition utilization | 52% | 52.57% (open) | E3 |
+| Plain channels | at most 12 um | partition 5.67 um; top 5.13 um | E3, E5 |
+| Static IR drop, 3 mW a 128x64 SRAM, 4 mW the table | 3% in total: 0.75% partition, 2.25% top | 0.557% partition (49.0 mW); 1.33% top at the bumps | P9, E5 |
+| Routing and DRC | clean | clean at both levels, LVS without shorts or opens | E3, E5 |
+| Scan shift through every chain | pass | 4 of 4 partition chains, 20 of 20 top chains (16 through the partitions, 17,547 flops) | E3, E5 |
 | No control output unknown after each reset | none | none, 132 checks | `tests/fourstate/run.sh` |
-| Cell count | about 116,000 | partition 36,559; top 43,313; whole design 189,549 | P8, T11 |
-| Die / partition outline | at most 87,000 um2 / 17,500 um2 | partition 134.784 x 129.6 um (17,468 um2); top 335.232 x 259.2 um (86,892 um2) | P8, T11 |
+| Cell count | about 116,000 | partition 36,496; top 43,394; whole design 189,378 | E3, E5 |
+| Die / partition outline | at most 87,000 um2 / 17,500 um2 | partition 134.784 x 129.6 um (17,468 um2); top 335.232 x 259.2 um (86,892 um2) | E3, E5 |
 
 ## Open items
 
 Every miss of a sign-off check and of the project's own checks stands in `signoff/pending` with
 its figure and cause. In short:
 
-- Top routing, DRC and LVS: run T11's route ended at 2 router markers after iteration 25 (T9: 16),
-  and the route stage's repair (`flow/sheki_eq/route_repair.tcl`) rerouted the one net and left
-  none. Sign-off still finds 12 shorts, 2 LVS shorts and 6 DRC markers, all at receive pins set
-  against the ends of the grid's M6 straps in the edge channels. `pins.tcl` keeps those slots free
-  since commit ef495ac; no route has been run with it. The repair ran on the router's saved
-  result in a session of its own after the stage stopped on a name lookup (fixed), so the stage has
-  not yet run end to end in one session.
-- Flat timing (run T11 on P8) meets hold at both corners (+4.5 ps SS, +2.1 ps FF) but misses
-  setup by 63.4 ps at SS and core skew by 13.8 ps at SS (113.8 ps, the spine's flops up to 510.7
-  ps against the partitions' from 396.9 ps).
-- Top setup misses by 53.2 ps at SS on a sums-to-solve path whose launching branch is clocked 85 ps
-  after the capturing one (run T11); top hold by 4.2 ps at FF on one scan input; 197 pins over the
-  slew limit, up to 85.7 ps. The partition's slew margins, tried on the top, made legalization
-  fail at global routing in a spine that global placement packs to 91%.
-- The partition misses the static IR drop share by 0.0013 points (0.75129%) at a BUFx24 clock
-  buffer at the end of a row beside an SRAM column, whose nearest M2 to M5 via stack is 3.4 um away
-  (run P8); a fix changes the grid or the tree and rebuilds both levels.
-- Partition utilization is 52.60% against 52% (run P8).
-- Each level ends with a routed ECO stage (`flow/eco.mk`, `flow/common/eco.tcl`): SLVT swaps on
-  the paths below the setup margin, larger drivers or a split buffer on nets over the slew limit,
-  and delay cells in front of the pins that miss hold, placed and routed only where cells moved.
-  Its results are what sign-off reads. On the partition (run E3) it made four swaps and moved no
-  cell; its hold cells and reroute were last routed in runs E1 and E2, which did not finish.
-- The design is larger than the requirements' estimate (189,549 cells against about 116,000, run T11 on P8); the
-  plan gives the size per unit.
+- Flat timing (run E5 on E3) meets hold at both corners but misses setup by 43.6 ps at SS on five
+  scan inputs into the partitions, which each level meets alone, and core skew by 15.5 ps at SS
+  (115.5 ps: spine flops 416.8 to 525.6 ps, and 86.5 ps inside each partition, where the
+  free register tree spreads wider than the gated branch).
+- Partition utilization is 52.57% against 52% (run E3).
+- The release run (one clean `make signoff` from an empty build folder) has not been made: the
+  figures here come from stage-by-stage runs of its targets in one build folder. The partition's
+  ECO was not run again after the last changes of `eco.tcl`, which touch no step that it takes.
+- The design is larger than the requirements' estimate (189,378 cells against about 116,000, runs
+  E3 and E5); the plan gives the size per unit.
 - Mutants: the top's draw catches 30 of 30 and 19 of 20 (control), the partition's 28 of 30 and 18
   of 20. The survivors change no specified behaviour that the bench can reach: the top's 96 and the
   partition's 31 and 101 change the outputs only while they carry nothing (`idft_tdata` between
