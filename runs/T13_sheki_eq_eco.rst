@@ -62,6 +62,14 @@ that the edit had not touched; the stage took that net's wires out too, and the 
 routed clean in 17 minutes. The check on the ECO's own extraction read +1.85 ps of setup at SS
 where the resize step had estimated +7.28 ps, so the reroute and the new cells cost about 5 ps.
 
+A trial of the stage before T13 was routed, on a copy of run T11 with P8's views and 2 threads,
+stopped twice on script faults (a lookup of masters through the block, and brackets in padding
+names; both fixed) and showed that a delay cell after a driver, or in front of a pin, drops the
+net's wire delay from the session's estimate (4.93 ps of hold read 0.88 ps after an HB4). Hold
+cells therefore stand in front of their pins and are chosen on their own delay. The trial was
+stopped in its reroute after the first iteration (3,416 violations in 24 minutes on 2 threads),
+so it gave no routed result.
+
 Sign-off of E4
 ~~~~~~~~~~~~~~
 

@@ -91,8 +91,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's tests, `signoff run` on the bench with coverage and mutants, the four-state
 reset simulation, the partition's flow through placement with the floorplan check, and
 `signoff run --early` on both levels. Its independent steps run three at a time with 4 threads
-each; it took 15 minutes 38 seconds on a clean checkout here (commit a0cd790), beside the
-project's own checks.
+each; it took 15 minutes 18 seconds on a clean checkout here (commit 7e2d2de), beside a
+routed ECO run of the top.
 
 | Target | What it does |
 |---|---|
@@ -115,8 +115,8 @@ check. Each has a negative test (`--self-test`) that it must fail on a bad input
 counts as open, not failed, while `signoff/pending` holds a row with its `own:` key.
 
 Builds go to `build/`, which may be a link to a cache folder. Every result rebuilds from the
-committed files. The partition's runs used 8 threads and run T11 used 12 for every stage of the
-top; the make targets default to 4 (`FLOW_CORES`). Run T11's two routes on 12 threads gave the
+committed files. The partition's runs used 8 threads, run T13 used 12 for every stage of the top and
+its ECO E5 12 as well; the make targets default to 4 (`FLOW_CORES`). Run T11's two routes on 12 threads gave the
 same markers at every iteration; runs at other counts were not compared.
 
 ## Hand-off views
