@@ -152,15 +152,12 @@ bumps:
 	openroad -python -exit flow/sheki_eq/bump_sources.py $(SHEKI_EQ_RESULTS)/2_floorplan.odb \
 		signoff/sheki_eq.power.toml
 
-# full sign-off of both levels, partition first, then the project's own checks; every step runs,
-# and the target fails if any of them failed. The top is placed and routed on the partition's
-# routed views, and each level is closed by its routed ECO (flow/eco.mk), whose results sign off.
-signoff: eq_port-abstract sheki_eq-final sheki_eq-eco
-	status=0; \
-	signoff run signoff/eq_port.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/sheki_eq.toml -j $(SIGNOFF_CORES) || status=1; \
-	bash flow/checks/own_checks.sh || status=1; \
-	exit $$status
+# full sign-off of both levels (flow/signoff.sh): the partition's flow, then its ECO and sign-off
+# beside the top's flow, the top's ECO, its sign-off and the project's own checks; every step that
+# can run does, and the target fails if any of them failed. Each level is closed by its routed ECO
+# (flow/eco.mk), whose results sign off. Thread counts are pinned to those of the signed-off runs.
+signoff:
+	bash flow/signoff.sh
 
 # the project's own checks alone, on the layouts and sign-off runs already built
 checks:
