@@ -149,7 +149,11 @@ The changes made during closure had the same review, with the requirements and t
 interface and clock plan documents: the gain product of ``eq_comp`` spread over the four output
 stages, the partition widened to 134.784 um, the pin latency contract re-derived as 172 ps at SS
 and 118 ps at FF, the filter table moved off the south-east partition, and the top's scan chains
-ordered by clock branch. An item without a fault has one row with the case that was worked.
+ordered by clock branch. A second round took the changes made after run T7, in rows C9 to C20:
+the partition's extra VSS strap at the row ends (run P9), the top's receive pins kept off the
+strap ends and the filter table's north band and gap (runs T8 to T13), the routed ECO stage of both
+levels with its moved clock pins (runs E3 to E5), and the pin latency contract as the routed top
+delivers it. An item without a fault has one row with the case that was worked.
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +267,187 @@ ordered by clock branch. An item without a fault has one row with the case that 
      - none
      - no fault
      - the scan shift simulation through every chain; the CI scan check
+   * - C9
+     - None found in the VSS strap at the row ends. In run P8 the worst drop was 5.26 mV
+       (0.75129% on VSS) at ``clkbuf_3_4_0_clk_regs``, a BUFx24 at the west end of a row that
+       begins at 49.464 um, whose nearest via stack to VSS stood at 53.89 um. Run P9's strap stands
+       at x = 50.424 um, on the M5 track grid 0.31 um east of the latest row start (50.112 um), so
+       it crosses every row that begins between 49.0 and 50.112 um. P9 reads 3.90 mV on VDD
+       (0.557%) and 3.88 mV on VSS (0.554%) against the partition's share of 0.75%. With the top's
+       1.33% at the bumps (run E5) the worse rail comes to 1.88% of the specification's 3%. The
+       strap moves no cell area (4,698.0 um2 after E3 against 4,704.1 um2 in P8), so utilization
+       stays at 52.57% (finding C3). The widest plain channel is 5.67 um, and the route ended
+       without a marker. It breaks the symmetry of the M5 grid only, while the top lands on the M6
+       supply pins, so finding R8 still holds.
+     - none
+     - no fault
+     - sign-off ``ir`` of the partition (run E3); the utilization and channel database checks
+   * - C10
+     - None found in the receive pins kept off the strap ends. The top's M6 straps in the edge
+       channels come in VDD and VSS pairs on a 4.32 um pitch (0.288 um each, 0.096 um apart). Each
+       end widened by 0.128 um takes no pin, which closes 0.928 um of every 4.32 um, 21% of the
+       west and east edges. A partition's 129.6 um of edge keeps about 102 um for its 134 receive
+       pins, which need about 17 um at the placer's spacing of two M6 tracks (0.128 um). In run T11
+       twelve pins abutted strap ends (12 routing shorts, 2 LVS shorts, 6 DRC markers). With the
+       exclusion none of 733 pins touches a strap (probe T12), and the sign-off of E5 has no
+       routing short, DRC marker or LVS short.
+     - none
+     - no fault
+     - sign-off ``routing``, ``drc`` and ``lvs`` of the top (run E5)
+   * - C11
+     - None found in the floorplan changes of runs T8 to T11. T8 added the apron north of the filter
+       table (59.304 to 83.304 um over the spine's width, 45% in global placement). T9 cut the rows
+       out of a 4.32 um band along the table's north edge (169.904 to 195.264 um, 59.304 to
+       63.624 um) and out of the 4.32 um gap between the table and the south-east partition. T10's
+       north apron was a probe and is not in the floorplan, and T11 changed the pins and the route
+       stage only. North of the table the plain strip is 5.40 um with the row halo, and east of it
+       4.32 um, against the specification's 12 um (the top's channel check reads 5.13 um at most,
+       run E5). The clock trunk on the spine's centerline (clock pin at x = 167.64 um) and the IDFT
+       pins (up to 168.22 um) stay west of the band, and the notch begins 150 um further north.
+       Note that the apron begins where the band begins, so its density limit acts on 19.68 um of
+       rows, not 24 um. Run T13 routed to no marker at iteration 22.
+     - none
+     - no fault
+     - the top's channel check and floorplan check; detailed routing of run T13
+   * - C12
+     - None found in the SLVT swaps for setup. Run P9 missed setup by 11.4 ps at SS on one output
+       path (``in_ready`` to ``rx_bin_tready``, a 168 ps slew into RVT cells). E3 gave its flop,
+       inverter, AND gate and output buffer their SLVT twins, which keep footprint and wires, and
+       sign-off read +6.2 ps with no cell moved. At the top E5 swapped 171 cells, which took setup
+       from -73.45 ps to +7.28 ps in the resize step, +1.90 ps after the reroute and +1.9 ps at
+       sign-off. The SLVT share is 11.44% in the partition, 6.71% at the top and 10.35% over the
+       whole design (E3 and E5), against the specification's 25%. Hold at FF stays met (+0.55 ps
+       in E3, +5.2 ps in E5, +2.7 ps flat), and DRC and LVS are clean at both levels.
+     - none
+     - no fault
+     - sign-off ``slack``, ``drc`` and ``lvs`` of both levels; the SLVT database check
+   * - C13
+     - None found in the drivers grown for slew. In E4 the resize step grew ``place3127`` from BUFx5
+       to BUFx6f, which cleared 305 ps on T13's extraction, but its net of 80 loads was routed anew
+       and 34 of them read up to 337.8 ps at sign-off, over the 320 ps limit. E5 sizes a grown
+       driver for 50 ps under the limit (BUFx10 here), and its sign-off finds no pin over 320 ps at
+       any corner, the worst at 304.6 ps on another net (``_52174_/A2``). No run has needed the
+       split of a net by a buffer, so that step has not yet run on a design.
+     - none
+     - no fault
+     - sign-off ``electrical`` of the top (run E5)
+   * - C14
+     - The ECO's delay cells are left out of the hold-buffer budget. E5 put three HB1 cells in
+       front of their pins, for example at the SI of
+       ``u_spine.u_ahb.u_handshake.src_response[20]`` (3.07 ps of hold at FF, 18.29 ps on the
+       ECO's estimate, 19.9 ps at sign-off) and at the D of
+       ``u_spine.u_sum.m_lo_im_half[0][65]`` (4.61, 17.39 and 28.0 ps, with setup at SS going from
+       115.0 ps to 60.8 ps where the ECO had estimated 85.2 ps). The hold-buffer check counts only
+       cells named ``holdN``, and the ECO names its cells ``eco_hold_N``, so they fall among the
+       697 other HB cells that the check lists and does not count. The three cells take 0.17 um2,
+       under 0.01 points of the top's 1.67%, and all 697 would add about 61 um2 (0.9 points), still
+       under the specification's 10%. A larger ECO would go uncounted too.
+     - low
+     - The hold-buffer check counts the ECO's delay cells, or the ECO names them as the resizer
+       does, and the top's share is taken again on E5.
+     - the hold-buffer database check (run E5)
+   * - C15
+     - None found in the clock pins moved after the balance. In E4 ``u_spine.meta_delay[140]``,
+       the first flop of chain 18, was clocked at 479.9 ps at SS against the port registers' mean
+       of 425.5 ps, 54.4 ps off against sign-off's 50 ps. E5 moved it and ``meta_delay[83]``, the
+       last flop of chain 17, from leaves 34 and 27 of the free register branch to its leaf 40, and
+       sign-off reads the worst port register 27.9 ps from the mean (``meta_delay[83]`` at
+       453.3 ps). ``[140]`` now launches about 30 ps ahead of ``[141]`` and ``[197]`` on leaf 35
+       (flat, at FF), and those hops still hold at FF with +49.9 ps (SI of ``[141]``) and +93.8 ps
+       (D of ``[197]``), as does ``[83]`` to ``scan_out[17]`` with +177.6 ps. The moved flops' own
+       inputs gain hold and lose setup, and ``[26]`` to ``[83]`` keeps +624.0 ps at SS (sign-off of
+       E5). The move leaves 54 other flops on leaves 27 and 34 (finding C19).
+     - none
+     - no fault
+     - sign-off ``clocks`` (port skew) and ``slack`` of the top (run E5)
+   * - C16
+     - The pin latency contract does not hold in the routed top. Flat timing of E5 on E3 reaches
+       the partition pins at 189.8, 183.2, 190.8 and 183.0 ps at SS (``u_port0`` to ``u_port3``),
+       17.8, 11.2, 18.8 and 11.0 ps past 172 ps, so every copy is outside 172 +/- 10 ps. At FF they
+       read 130.1, 122.8, 130.9 and 122.5 ps, so the north copies are 2.1 and 2.9 ps beyond
+       118 + 10 ps and the south copies are inside. The copies lie within 7.8 ps of each other at
+       SS and 8.4 ps at FF, so one figure could still serve all four placements. On ``u_port2`` the
+       branch buffer's output is at 145.0 ps and the pin at 190.8 ps.
+     - high
+     - Either the branches bring every pin within the contract (1.0 to 8.8 ps earlier at SS at the
+       least, 11.0 to 18.8 ps to reach 172 ps), or the contract is derived again from this top,
+       for example 187 ps at SS and 127 ps at FF, which holds every copy within 4.5 ps, in the plan
+       (section "Clock plan"), the partition SDC and the clock plan page, and the partition signs
+       off again on it. The
+       clock plan page, the hand-off's record of target and measured latency per pin, gives the
+       pins of the top that is handed over and how far each lies from the contract.
+     - flat timing of the routed top, with each copy's pin judged against the contract at SS and FF
+   * - C17
+     - The clock balance step does not hold the contract and can break it. It aligns branch means
+       at SS on placement estimates, with the latest branch as its target, and a partition
+       branch's root is the partition's clock pin. Whenever a spine branch starts later than the
+       partitions, each BUFx4 that it adds (32.6 ps in run T13's own measure) lands in front of
+       each partition pin, more than three times the contract's 10 ps. In T13 the partitions led
+       (415.2 ps against 329.4, 372.2 and 390.7 ps for the spine's register, compensation and solve
+       branches), so their pins got no buffer and the register branch got three (427.2 ps). Its
+       estimates cannot show the contract either. They put the pins at about 164 ps (415.2 ps less
+       the view's tree midpoint of 251.2 ps), 19 to 27 ps below the extracted 183.0 to 190.8 ps,
+       and flat timing reads 276.7 to 280.8 ps from the pin to each copy's mean, 25 to 30 ps more
+       than that midpoint. FF, where the north pins miss, is never measured.
+     - medium
+     - The step takes the partition pins as fixed at the contract. It never delays a partition
+       branch, stops with an error when a spine branch leads the partitions, and aligns the spine
+       to the partitions' means as flat timing reads them (pin plus the mean from the pin, not the
+       view's midpoint). The pins are then judged on the extracted top at SS and FF (finding C16).
+     - the balance step's log of each run (no buffer on a partition branch); flat timing as in C16
+   * - C18
+     - The contract's figure cancels out of the partition's closure, since its budgets count from
+       its own register nearest the mean and its views carry no source latency, so the sign-off of
+       P9 with E3 stands. What the SDC does assume is where the spine's registers sit against each
+       copy, and the late north pins move that at FF. Flat timing of E5 on E3 clocks the
+       sequencer's ``cmd_valid`` at 255.4 ps at FF, 52.2 ps ahead of ``u_port2``'s mean (307.6 ps)
+       and 51.2 ps ahead of ``u_port0``'s, against 42.2 and 41.7 ps for the south copies and the
+       30 ps plus 12 ps of derate that the SDC allows at FF. With the SDC's 26 ps clock-to-output
+       and 6 ps of wire, a command input of ``u_port2`` may change 20.2 ps ahead of the mean, where
+       the budget allows 10 ps. Flat hold at FF still meets (+2.7 ps, inside ``u_port2``), since
+       these paths are longer than the budget's minimum. The output side holds (capture at most
+       35.6 ps after a copy's mean at FF against 40 ps, 47.7 ps at SS against 60 ps). This is the
+       case of finding C4, whose fix has not been made, widened by about 10 ps in the north copies,
+       7.3 to 8.4 ps of it at their pins.
+     - medium
+     - The FF input hold budget of the spine interface takes the measured spread, at least 21 ps
+       ahead of the mean for the 52.2 ps seen, and the partition is closed again on it. Even the
+       south copies' 42 ps is more than the SDC's 30 ps, so fixing the pins alone is not enough.
+     - flat timing at FF; no check reports the boundary registers' arrivals per copy yet, and the
+       figures here come from flat timing's per-pin arrivals
+   * - C19
+     - Flat core skew is 115.5 ps at SS and 106.3 ps at FF (E5 on E3) against the specification's
+       100 ps. At SS the latest sink is ``u_spine.meta_delay[84]`` at 525.6 ps and the earliest
+       ``u_port3/u_pair.command_last`` at 410.1 ps. The spine's free register branch alone spans
+       108.8 ps, from 416.8 ps (leaf 90) to 525.6 ps, with 240 sinks on ten leaves past 510.1 ps,
+       and at FF it is the whole 106.3 ps. The partitions together already span 98.5 ps (410.1 to
+       508.6 ps). Each copy spans 86.5 ps, since its earliest flops come 227.1 to 231.2 ps after
+       the pin, up to 10.9 ps sooner than the plan's 0.278 +/- 0.040 ns allows, and the north
+       copies come 12.0 ps later, 7.8 ps of it at their pins. The balance step moves a branch at its
+       root and cannot narrow one, and the moved clock pins took two flops off these leaves.
+       Meeting the contract's figure does not help. At 172 ps ``u_port3``'s earliest flop would
+       come to 399.1 ps and the skew to 126.5 ps.
+     - high
+     - Both trees must shrink. The partition's sinks must meet 0.278 +/- 0.040 ns from the pin, so
+       that its 80 ps and the contract's 20 ps fit the limit, and the spine's free register tree
+       must fit inside the partitions' window. With the pins as measured, that means its 240 sinks
+       past 510.1 ps come in by up to 15.5 ps at SS.
+     - flat timing, skew per group at SS and FF (the pending row of flat timing)
+   * - C20
+     - Flat setup misses by 43.6 ps at SS in ``func`` on five scan inputs into the partitions (E5
+       on E3), while each level meets alone. On the worst path ``scan_in[12]`` changes at 910.2 ps,
+       450 ps after the budgets' reference register (``u_port2``'s ``bin_first_word[82]`` at
+       460.2 ps). The top's input buffer ``input590`` is an HB3 delay cell (595 of the top's 599
+       input port buffers are HB cells), and it drives 16.1 fF in 180.5 ps with a slew of 302.7 ps.
+       The partition's hold cell ``hold8693`` (HB4) at its ``scan_in[0]`` pin then takes 246.0 ps
+       at that slew, and the SI is reached at 1367.6 ps against 1324.0 ps. The partition's view
+       gives ``scan_in[0]`` one scalar setup of -58.6 ps, which no input slew changes. The top's
+       sign-off reads +52.1 ps at ``u_port3/scan_in[0]``, and the partition alone, driven by the
+       BUFx4 of its SDC, reads +266.9 ps to the same flop. The contract is not the cause. Pins at
+       172 ps would move the capture 11.0 ps and the reference 18.8 ps earlier and gain about 8 ps.
+     - high
+     - The nets into partition inputs are driven close to the BUFx4 that the partition's SDC
+       assumes, with a buffer in place of an HB cell as the port buffer of a scan input. The
+       partition's view carries a transition limit on its inputs, so that the top's sign-off sees
+       such a net. Neither level's routed ECO can see this path.
+     - flat timing at SS in ``func`` (the pending row of flat timing)

@@ -7,9 +7,10 @@ import sys
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
 from cells import Results, area_um2, logic_cells, read_block  # noqa: E402
 
-# The resizer names every buffer and delay cell of its hold repair holdN. HB delay cells under
-# other names are listed but not counted, since the top's port buffering also picks them.
-HOLD_NAME = re.compile(r"(^|/)hold\d+$")
+# The resizer names the cells of its hold repair holdN and the routed ECO eco_hold_N. An HB delay
+# cell under any other name (most are the top's input port buffers) counts too, so that the share
+# is an upper bound.
+HOLD_NAME = re.compile(r"(^|/)(hold|eco_hold_)\d+$")
 DELAY_CELL = re.compile(r"HB\d")
 
 
@@ -35,8 +36,9 @@ def main():
             held += area
             count += 1
             delay_cells += delay_cell
-        else:
-            other_delay_cells += delay_cell
+        elif delay_cell:
+            held += area
+            other_delay_cells += 1
     if total == 0:
         results.report(f"hold buffers {block.getName()}", False, "no standard cells in the database")
         return results.status()
@@ -44,7 +46,7 @@ def main():
     share = 100.0 * held / total
     results.report(f"hold buffers {block.getName()}", share < args.limit_pct,
                    f"{share:.2f}% of cell area ({held:.1f} of {total:.1f} um2 in {count} hold cells, "
-                   f"{delay_cells} of them HB, {other_delay_cells} other HB cells not counted), "
+                   f"{delay_cells} of them HB, and {other_delay_cells} other HB cells), "
                    f"limit under {args.limit_pct:g}%")
     return results.status()
 
