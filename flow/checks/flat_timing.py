@@ -2,11 +2,13 @@
 
 import argparse
 import collections
+import fnmatch
 import math
 import os
 import re
 import subprocess
 import sys
+import time
 import tomllib
 from pathlib import Path
 
@@ -22,6 +24,10 @@ GROUPS = [f"{name} flops" for name in PARTITIONS] + [f"{name} SRAMs" for name in
 ROLES = {"SS": ("WC", "slow"), "FF": ("BC", "fast")}
 MEMORY_LIBS = ["fakeram7_128x64.lib", "fakeram_256x64.lib"]
 SESSION_SECONDS = 3600
+INTERFACES = {"rx": ["rx_*"], "sp": ["sp_*"], "reset": ["rst_n", "rst_pin_n"],
+              "scan": ["scan_en", "scan_in*", "scan_out*"]}
+DIRECTIONS = ("input", "output")
+PIN_TOLERANCE_PS = 10.0
 
 
 class ReadError(Exception):
@@ -74,6 +80,58 @@ def require(path, what):
         raise ReadError(f"{what} {path} is empty")
 
 
+def port_interfaces(rtl):
+    """Bits of eq_port's ports by interface and direction, from the port list of its RTL."""
+    require(rtl, "partition RTL")
+    lines = Path(rtl).read_text().splitlines()
+    start = next((index for index, line in enumerate(lines) if re.match(r"\s*module\s+eq_port\b", line)), None)
+    if start is None:
+        raise ReadError(f"no module eq_port in {rtl}")
+    declaration = re.compile(r"\s*(input|output|inout)\s+(?:logic\s+)?(?:signed\s+)?(?:\[(\d+):(\d+)\]\s*)?(\w+),?\s*$")
+    bits = collections.Counter()
+    ports = 0
+    for line in lines[start + 1:]:
+        if re.match(r"\s*\);", line):
+            break
+        match = declaration.match(line)
+        if not match:
+            if re.match(r"\s*(input|output|inout)\b", line):
+                raise ReadError(f"{rtl}: port declaration not understood: {line.strip()}")
+            continue
+        direction, high, low, name = match.groups()
+        ports += 1
+        if name == CORE_CLOCK:
+            continue
+        if direction == "inout":
+            raise ReadError(f"{rtl}: port {name} is inout")
+        owners = [interface for interface, patterns in INTERFACES.items()
+                  if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+        if len(owners) != 1:
+            raise ReadError(f"{rtl}: port {name} belongs to {len(owners)} boundary interfaces")
+        width = abs(int(high) - int(low)) + 1 if high is not None else 1
+        bits[owners[0], direction] += width
+    else:
+        raise ReadError(f"{rtl}: the port list of eq_port does not end")
+    if not ports:
+        raise ReadError(f"{rtl}: eq_port has no ports")
+    return dict(bits)
+
+
+def read_contract(sdc):
+    """The pin latency contract of the partition constraints, in ps by corner."""
+    require(sdc, "partition constraints")
+    block = re.search(r"^set boundary \{\n(.*?)^\}", Path(sdc).read_text(), re.MULTILINE | re.DOTALL)
+    if not block:
+        raise ReadError(f"{sdc}: no boundary budget (set boundary) with the pin latency contract")
+    contract = {}
+    for corner, (kind, role) in ROLES.items():
+        found = re.findall(rf"^\s*{role}\s+\{{[^}}]*\blatency\s+(\S+)", block.group(1), re.MULTILINE)
+        if len(found) != 1:
+            raise ReadError(f"{sdc}: {len(found)} pin latency figures for the {role} corner in the boundary budget")
+        contract[corner] = number(found[0], f"{sdc}: {role} latency {found[0]}")
+    return contract
+
+
 def session_inputs(options, corner):
     netlists = [options.port_netlist, options.top_netlist]
     require(options.port_netlist, "partition netlist")
@@ -100,6 +158,7 @@ def run_session(options, corner, mode, out, netlists=None):
     liberty.mkdir(exist_ok=True)
     libs = [without_gate_condition(lib, liberty) if "_SEQ_" in Path(lib).name else lib for lib in libs]
     netlists = netlists or default_netlists
+    interfaces = port_interfaces(options.port_rtl)
     stem = out / f"{corner}_{mode}"
     data = stem.with_suffix(".tsv")
     log = stem.with_suffix(".log")
@@ -108,15 +167,19 @@ def run_session(options, corner, mode, out, netlists=None):
                        FLAT_CORNER=corner, FLAT_ROLE=ROLES[corner][1], FLAT_MODE=mode,
                        FLAT_LIBERTY=tcl_list(libs), FLAT_NETLISTS=tcl_list(netlists),
                        FLAT_SPEF=tcl_list(spef), FLAT_SDC=str(Path(options.sdc).resolve()),
-                       FLAT_DATA=str(data.resolve()))
+                       FLAT_DATA=str(data.resolve()),
+                       FLAT_BOUNDARY=" ".join(f"{name} {{{' '.join(patterns)}}}" for name, patterns in INTERFACES.items()))
     command = ["sta", "-no_init", "-no_splash", "-threads", str(options.threads), "-exit", str(TCL)]
+    started = time.monotonic()
     with open(log, "w") as stream:
         try:
             result = subprocess.run(command, cwd=ROOT, env=environment, stdout=stream,
                                     stderr=subprocess.STDOUT, timeout=SESSION_SECONDS)
         except subprocess.TimeoutExpired:
             raise ReadError(f"{corner} {mode}: sta ran past {SESSION_SECONDS} s, see {log}")
-    return parse(data, log, result.returncode)
+    session = parse(data, log, result.returncode, interfaces)
+    session["seconds"] = time.monotonic() - started
+    return session
 
 
 def number(text, line):
@@ -131,13 +194,15 @@ def number(text, line):
 
 FIELDS = {"session": 4, "liberty": 2, "netlist": 2, "spef": 3, "physical": 2, "unlinked": 3,
           "reference": 3, "unannotated": 3, "annotation": 4, "check": 7, "sink": 6,
-          "unclocked": 4, "entry": 4, "registers": 5, "end": 1}
+          "unclocked": 4, "entry": 4, "boundary": 10, "duration": 3, "registers": 5, "end": 1}
 
 
-def parse(data, log, returncode):
-    """Every record of a session, strictly: an unknown or short line is an error."""
+def parse(data, log, returncode, interfaces):
+    """Every record of a session, strictly: an unknown or short line is an error, and so is a
+    missing boundary record of any interface and direction that the partition's ports have."""
     session = {"liberty": [], "netlist": [], "spef": [], "unlinked": [], "reference": [],
                "unannotated": [], "strangers": [], "entries": {}, "checks": {}, "sinks": [], "unclocked": [], "errors": [],
+               "boundary": {}, "boundary_pins": dict(interfaces), "durations": {},
                "warnings": collections.Counter(), "log": str(log), "data": str(data)}
     if Path(log).is_file():
         for line in Path(log).read_text(errors="replace").splitlines():
@@ -185,6 +250,25 @@ def parse(data, log, returncode):
             session["sinks"].append((name, cell, clock, number(early, where), number(late, where)))
         elif kind == "entry":
             session["entries"][fields[1]] = (number(fields[2], where), number(fields[3], where))
+        elif kind == "boundary":
+            partition, interface, direction, pins, name, slack, start, end, crosses = fields[1:]
+            key = (partition, interface, direction, name)
+            if partition not in PARTITIONS or (interface, direction) not in interfaces or name not in ("setup", "hold"):
+                raise ReadError(f"unexpected boundary record: {where}")
+            if key in session["boundary"]:
+                raise ReadError(f"repeated boundary record: {where}")
+            if int(number(pins, where)) != interfaces[interface, direction]:
+                raise ReadError(f"{pins} pins timed where eq_port has {interfaces[interface, direction]} bits: {where}")
+            if slack == "none":
+                if (start, end, crosses) != ("-", "-", "-"):
+                    raise ReadError(f"boundary record without a slack names a path: {where}")
+                session["boundary"][key] = None
+            elif crosses != "yes":
+                raise ReadError(f"worst path does not cross the copy's boundary on those pins: {where}")
+            else:
+                session["boundary"][key] = (number(slack, where), start, end)
+        elif kind == "duration":
+            session["durations"][fields[1]] = number(fields[2], where)
         elif kind == "unclocked":
             session["unclocked"].append(tuple(fields[1:]))
         elif kind == "registers":
@@ -200,6 +284,13 @@ def parse(data, log, returncode):
     for key in ("setup", "hold"):
         if key not in session["checks"]:
             raise ReadError(f"{data} has no {key} record")
+    expected = [(partition, interface, direction, name) for partition in PARTITIONS
+                for interface, direction in sorted(interfaces) for name in ("setup", "hold")]
+    missing = [key for key in expected if key not in session["boundary"]]
+    if missing:
+        raise ReadError(f"{data} lacks {len(missing)} of {len(expected)} boundary records, first {' '.join(missing[0])}")
+    if "boundary" not in session["durations"]:
+        raise ReadError(f"{data} has no duration record of the boundary queries")
     if returncode:
         raise ReadError(f"sta exited with {returncode} after its end record, see {log}")
     return session
@@ -233,7 +324,7 @@ def read_limits(path):
     return limits
 
 
-def judge(session, limits, extracted):
+def judge(session, limits, extracted, contract):
     """The session's failures, as (item, text), and its group figures."""
     failures = []
     corner, mode = session["corner"], session["mode"]
@@ -293,9 +384,16 @@ def judge(session, limits, extracted):
         if len(copies) > 1:
             failures.append((f"{label} partition {kind}", f"the four copies differ: {sorted(copies)}"))
 
+    target = contract[corner]
     for partition in PARTITIONS:
         if partition not in session["entries"]:
             failures.append((f"{label} {partition} clock pin", "no clock arrival at the partition's clock net"))
+            continue
+        late = session["entries"][partition][1]
+        if abs(late - target) > PIN_TOLERANCE_PS:
+            failures.append((f"{label} {partition} clock pin",
+                             f"{late:.1f} ps, {abs(late - target):.1f} ps from the contract of "
+                             f"{target:g} +/- {PIN_TOLERANCE_PS:g}"))
 
     figures = []
     for group in GROUPS + ["all core sinks"]:
@@ -315,7 +413,7 @@ def judge(session, limits, extracted):
     return failures, figures
 
 
-def session_text(session, figures, failures):
+def session_text(session, figures, failures, contract):
     lines = [f"{session['corner']} ({session['role']}), {session['mode']}", ""]
     lines.append(f"  {'check':<6} {'WNS ps':>10} {'TNS ps':>12} {'violators':>10}  worst path")
     for name in ("setup", "hold"):
@@ -339,16 +437,33 @@ def session_text(session, figures, failures):
         if sinks:
             high = max(high for high, low in sinks) - pin
             low = min(low for high, low in sinks) - pin
-            entries.append(f"  {partition:<10} {pin:>12.1f} {low:>14.1f} {high:>14.1f}")
+            offset = pin - contract[session["corner"]]
+            entries.append(f"  {partition:<10} {pin:>12.1f} {offset:>+17.1f} {low:>14.1f} {high:>14.1f}")
     if entries:
-        lines += ["", f"  {'partition':<10} {'clock pin ps':>12} {'pin to min ps':>14} {'pin to max ps':>14}"] + entries
+        lines += ["", f"  {'partition':<10} {'clock pin ps':>12} {'off contract ps':>17} {'pin to min ps':>14} "
+                      f"{'pin to max ps':>14}"] + entries
+
+    lines += ["", f"  {'partition':<10} {'interface':<10} {'direction':<10} {'pins':>5} {'setup worst ps':>15} "
+                  f"{'hold worst ps':>14}"]
+    order = list(INTERFACES)
+    rows = sorted({key[:3] for key in session["boundary"]},
+                  key=lambda row: (row[0], order.index(row[1]), DIRECTIONS.index(row[2])))
+    for key in rows:
+        slacks = ["none" if session["boundary"][key + (name,)] is None else f"{session['boundary'][key + (name,)][0]:.1f}"
+                  for name in ("setup", "hold")]
+        pins = session["boundary_pins"][key[1:]]
+        lines.append(f"  {key[0]:<10} {key[1]:<10} {key[2]:<10} {pins:>5} {slacks[0]:>15} {slacks[1]:>14}")
     notes = []
     if session["reference"]:
         notes.append("I/O budgets referenced to " + ", ".join(f"{pin} ({clock})" for clock, pin in session["reference"]))
     if session["warnings"]:
         notes.append("sta warnings by number: " + ", ".join(f"{code} x{count}" for code, count in sorted(session["warnings"].items())))
+    if None in session["boundary"].values():
+        notes.append("boundary slack none: no constrained path through those pins")
+    notes.append(f"boundary queries took {session['durations']['boundary']:.1f} s of the session's "
+                 f"{session['seconds']:.0f} s in sta")
     notes.append(f"{session['physical']} physical-only cells without a timing model")
-    notes.append(f"per-pin arrivals in {session['data']}, sta log in {session['log']}")
+    notes.append(f"per-pin arrivals and boundary paths in {session['data']}, sta log in {session['log']}")
     if "annotation" in session:
         loaded, unloaded, partial = session["annotation"]
         notes.append(f"parasitics: {loaded} loaded and {unloaded} unloaded drivers unannotated, {partial} partly")
@@ -357,7 +472,7 @@ def session_text(session, figures, failures):
     return lines
 
 
-def header(options, limits, extracted, corners, modes):
+def header(options, limits, extracted, corners, modes, contract):
     lines = ["Flat timing of sheki_eq", "",
              f"Partition netlist: {options.port_netlist}",
              f"Top netlist: {options.top_netlist}"]
@@ -374,7 +489,15 @@ def header(options, limits, extracted, corners, modes):
               f"setup slack {limits['setup_slack_ps']:.0f} ps, hold slack {limits['hold_slack_ps']:.0f} ps",
               "Insertion is the late arrival of each sink's active clock edge from the clock port, with the "
               "constraints' derates. Skew is the spread of those arrivals. The limits bind the core clock's "
-              "sinks, so the fabric clock's are listed but not judged.", ""]
+              "sinks, so the fabric clock's are listed but not judged.",
+              "A copy's clock pin is timed at the first cells that the partition's clock net reaches, the latest "
+              "of them, so its arrival includes the wire from the pin to those cells. Each copy must be within "
+              f"{PIN_TOLERANCE_PS:g} ps of the pin latency contract in {options.port_sdc} "
+              f"({', '.join(f'{contract[corner]:g} ps at {corner}' for corner in ROLES)}).",
+              f"Boundary slacks are the worst setup and hold slacks of the paths through each copy's "
+              f"hierarchical pins of one interface and direction, with the ports taken from {options.port_rtl} "
+              f"and {CORE_CLOCK} left out. They are reported, not judged, and each path's start and end are "
+              "in the session's records.", ""]
     return lines
 
 
@@ -384,8 +507,10 @@ def check(options):
     report = out / "report.txt"
     report.unlink(missing_ok=True)
     limits = read_limits(options.limits)
+    contract = read_contract(options.port_sdc)
+    port_interfaces(options.port_rtl)
     extracted = not options.no_spef
-    lines = header(options, limits, extracted, options.corners, options.modes)
+    lines = header(options, limits, extracted, options.corners, options.modes, contract)
     failures = []
     unread = []
     for corner in options.corners:
@@ -397,9 +522,9 @@ def check(options):
                 unread.append((f"{corner} {mode}", str(error)))
                 lines += [f"{corner}, {mode}", "", f"  not timed: {error}", ""]
                 continue
-            session_failures, figures = judge(session, limits, extracted)
+            session_failures, figures = judge(session, limits, extracted, contract)
             failures += session_failures
-            lines += session_text(session, figures, session_failures)
+            lines += session_text(session, figures, session_failures, contract)
     lines += ["Result", ""]
     lines += [f"  ERROR {item}: {text}" for item, text in unread]
     lines += [f"  FAIL {item}: {text}" for item, text in failures]
@@ -421,6 +546,16 @@ def without_clock_buffer(netlist, mutant):
     sinks = len(re.findall(r"\.(?:CLK|clk)\(" + re.escape(net) + r"\)", text))
     Path(mutant).write_text(text[:match.start()] + text[match.end():])
     return name, sinks
+
+
+def with_contract(sdc, target, role, latency):
+    """A copy of the partition constraints with another pin latency for one corner role."""
+    pattern = re.compile(rf"^(\s*{role}\s+\{{[^}}]*\blatency\s+)\S+", re.MULTILINE)
+    copy, count = pattern.subn(rf"\g<1>{latency:g}", Path(sdc).read_text())
+    if count != 1:
+        raise ReadError(f"{sdc}: {count} {role} latency figures to move")
+    Path(target).write_text(copy)
+    return target
 
 
 def self_test(options):
@@ -455,7 +590,8 @@ def self_test(options):
     baseline_dir = out / "baseline"
     baseline_dir.mkdir(exist_ok=True)
     base = run_session(options, "SS", "func", baseline_dir)
-    base_failures, base_figures = judge(base, LIMITS, not options.no_spef)
+    contract = read_contract(options.port_sdc)
+    base_failures, base_figures = judge(base, LIMITS, not options.no_spef, contract)
     partition_unclocked = [name for name, cell, reason in base["unclocked"] if name.startswith("u_port")]
     expect("baseline partitions fully clocked", not partition_unclocked,
            f"{len(partition_unclocked)} partition clock pins unclocked, {len(base['sinks'])} sinks timed")
@@ -465,11 +601,67 @@ def self_test(options):
     lines = (baseline_dir / "SS_func.tsv").read_text().splitlines()
     lines.insert(len(lines) // 2, "sink\tu_port0/stray/CLK\tflop\tclk\t12.0")
     broken.write_text("\n".join(lines) + "\n")
+    interfaces = port_interfaces(options.port_rtl)
     try:
-        parse(broken, baseline_dir / "SS_func.log", 0)
+        parse(broken, baseline_dir / "SS_func.log", 0, interfaces)
         expect("short record refused", False, "parsed")
     except ReadError as error:
         expect("short record refused", "unparsed record" in str(error), str(error))
+
+    # boundary records
+    lines = (baseline_dir / "SS_func.tsv").read_text().splitlines()
+    found = [index for index, line in enumerate(lines) if line.startswith("boundary\t") and line.endswith("\tyes")]
+    if not found:
+        expect("missing boundary record refused", False, "no boundary record with a path at baseline")
+    else:
+        dropped = baseline_dir / "dropped.tsv"
+        dropped.write_text("\n".join(lines[:found[-1]] + lines[found[-1] + 1:]) + "\n")
+        try:
+            parse(dropped, baseline_dir / "SS_func.log", 0, interfaces)
+            expect("missing boundary record refused", False, "parsed")
+        except ReadError as error:
+            expect("missing boundary record refused", "boundary records" in str(error), str(error))
+        astray = baseline_dir / "astray.tsv"
+        astray.write_text("\n".join(lines[:found[0]] + [lines[found[0]][:-len("yes")] + "no"] + lines[found[0] + 1:]) + "\n")
+        try:
+            parse(astray, baseline_dir / "SS_func.log", 0, interfaces)
+            expect("boundary path off its pins refused", False, "parsed")
+        except ReadError as error:
+            expect("boundary path off its pins refused", "does not cross" in str(error), str(error))
+
+    # pin latency contract
+    bare = out / "no_contract.sdc"
+    bare.write_text(re.sub(r"^(\s*slow\s+\{[^}]*\b)latency\b", r"\1insertion",
+                           Path(options.port_sdc).read_text(), flags=re.MULTILINE))
+    try:
+        read_contract(bare)
+        expect("constraints without the contract refused", False, "read")
+    except ReadError as error:
+        expect("constraints without the contract refused", "pin latency" in str(error), str(error))
+
+    arrivals = {partition: late for partition, (early, late) in sorted(base["entries"].items())}
+    shown = ", ".join(f"{partition} {late:.1f}" for partition, late in arrivals.items())
+
+    def pin_failures(sdc):
+        failures, _ = judge(base, LIMITS, not options.no_spef, read_contract(sdc))
+        return [(name, text) for name, text in failures if name.endswith(" clock pin")]
+
+    expected = sorted(partition for partition, late in arrivals.items() if abs(late - contract["SS"]) > PIN_TOLERANCE_PS)
+    seen = pin_failures(options.port_sdc)
+    expect("baseline judged against the constraints' contract",
+           len(arrivals) == len(PARTITIONS) and sorted(name.split()[2] for name, text in seen) == expected,
+           f"{contract['SS']:g} ps at SS, arrivals {shown}, failed {[text for name, text in seen] or 'none'}")
+
+    if len(arrivals) == len(PARTITIONS):
+        middle = round((max(arrivals.values()) + min(arrivals.values())) / 2, 1)
+        spread = max(arrivals.values()) - min(arrivals.values())
+        centred = pin_failures(with_contract(options.port_sdc, out / "centred.sdc", "slow", middle))
+        expect(f"contract of {middle:g} ps, the copies' middle, passes", (not centred) == (spread <= 2 * PIN_TOLERANCE_PS),
+               f"spread {spread:.1f} ps, failed {[text for name, text in centred] or 'none'}")
+        moved = pin_failures(with_contract(options.port_sdc, out / "moved.sdc", "slow", middle + 40))
+        expect(f"contract moved by 40 ps to {middle + 40:g} ps fails every copy",
+               sorted(name.split()[2] for name, text in moved) == PARTITIONS,
+               "; ".join(text for name, text in moved) or "none failed")
 
     # tighter limits file
     passing = [(group, skew) for group, count, high, low, skew in base_figures
@@ -480,7 +672,7 @@ def self_test(options):
         group, skew = passing[0]
         tight = out / "tight.toml"
         tight.write_text(f"skew_ps = {math.ceil(skew) - 1}\n")
-        tight_failures, _ = judge(base, read_limits(tight), not options.no_spef)
+        tight_failures, _ = judge(base, read_limits(tight), not options.no_spef, contract)
         item = f"SS func {group} skew"
         caught = [text for name, text in tight_failures if name == item]
         before = [text for name, text in base_failures if name == item]
@@ -493,7 +685,7 @@ def self_test(options):
     mutant = mutant_dir / "eq_port_mutant.v"
     buffer, sinks = without_clock_buffer(options.port_netlist, mutant)
     cut = run_session(options, "SS", "func", mutant_dir, netlists=[str(mutant), options.top_netlist])
-    cut_failures, _ = judge(cut, LIMITS, not options.no_spef)
+    cut_failures, _ = judge(cut, LIMITS, not options.no_spef, contract)
     lost = collections.Counter(name.split("/")[0] for name, cell, reason in cut["unclocked"])
     caught = sorted(name for name, text in cut_failures if name.endswith(" clocked"))
     expect(f"clock buffer {buffer} removed fails every copy",
@@ -521,6 +713,9 @@ def main():
                         help="{corner} becomes SS or FF")
     parser.add_argument("--no-spef", action="store_true", help="time without parasitics; the run cannot pass")
     parser.add_argument("--sdc", default="constraints/sheki_eq.sdc")
+    parser.add_argument("--port-sdc", default="constraints/eq_port.sdc",
+                        help="partition constraints that hold the pin latency contract")
+    parser.add_argument("--port-rtl", default="rtl/eq_port.sv", help="partition RTL whose ports make the boundary")
     parser.add_argument("--limits", help="TOML file that tightens insertion_ps, skew_ps, setup_slack_ps or hold_slack_ps")
     parser.add_argument("--corners", default="SS,FF")
     parser.add_argument("--modes", default="func,shift")

@@ -140,6 +140,72 @@ proc record_check {name side} {
 record_check setup max
 record_check hold min
 
+# Boundary paths
+# A through list of hierarchical pins that the tool dropped would return the design's worst path,
+# so each path is also checked to cross the copy's boundary on a net of those pins.
+proc crosses {path_end partition direction nets} {
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set pin [get_full_name [get_property $point pin]]
+    if {$previous ne "" && [dict exists $nets $previous] && [dict exists $nets $pin]} {
+      set from_inside [string match $partition/* $previous]
+      set to_inside [string match $partition/* $pin]
+      if {$direction eq "input" && !$from_inside && $to_inside} {
+        return yes
+      }
+      if {$direction eq "output" && $from_inside && !$to_inside} {
+        return yes
+      }
+    }
+    set previous $pin
+  }
+  return no
+}
+
+set boundary_start [clock milliseconds]
+foreach partition {u_port0 u_port1 u_port2 u_port3} {
+  foreach {interface patterns} $::env(FLAT_BOUNDARY) {
+    set pins [get_pins -quiet [lmap pattern $patterns {string cat $partition/ $pattern}]]
+    foreach direction {input output} {
+      set through {}
+      set nets {}
+      foreach pin $pins {
+        if {[get_property $pin direction] ne $direction} {
+          continue
+        }
+        lappend through $pin
+        set connected [$pin connected_pin_iterator]
+        while {[$connected has_next]} {
+          dict set nets [get_full_name [$connected next]] 1
+        }
+        $connected finish
+      }
+      if {![llength $through]} {
+        continue
+      }
+      set paths [find_timing_paths -through $through -path_delay min_max -group_path_count 1 -sort_by_slack]
+      foreach side {max min} name {setup hold} {
+        set worst ""
+        foreach path $paths {
+          if {[$path min_max] eq $side} {
+            set worst $path
+            break
+          }
+        }
+        if {$worst eq "" || [$worst slack] > 1e20} {
+          record boundary $partition $interface $direction [llength $through] $name none - - -
+          continue
+        }
+        set start [get_full_name [get_property $worst startpoint]]
+        set end [get_full_name [get_property $worst endpoint]]
+        record boundary $partition $interface $direction [llength $through] $name [ps [$worst slack]] \
+          $start $end [crosses $worst $partition $direction $nets]
+      }
+    }
+  }
+}
+record duration boundary [format %.1f [expr {([clock milliseconds] - $boundary_start) / 1000.0}]]
+
 # Sinks
 # Each flop and memory clock pin gets the early and late arrival of its active edge from the
 # clock port, less the edge's time in the clock's waveform.
