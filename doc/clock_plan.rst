@@ -29,6 +29,11 @@ the midpoint of the view's clock-tree path) at SS, and puts ``BUFx4_ASAP7_75t_R`
 series at the root of every branch that trails the latest one, until each is within half a
 buffer's delay of it. The top's port budgets and hold repair then follow the balanced tree.
 
+The routed ECO of the top moves the clock pin of a port register whose arrival lies more than
+35 ps from the mean of the port registers at SS to the nearest leaf net of its own branch, since
+sign-off holds those registers within 50 ps of their mean (``flow/eco.mk``). In the release run it
+moved two (``u_spine.meta_delay[140]`` and ``[83]``).
+
 Fabric clock
 ------------
 
@@ -45,35 +50,53 @@ every copy's pin must be reached within 10 ps of that. The plan's other targets 
 and SRAM clock pin, at most 0.595 ns, with a flat skew of at most 0.100 ns. The pin and sink
 targets then bound the flat window at 0.400 and 0.500 ns.
 
-The tables give what the flat timing of the routed top (run T5, partition of run P5) measured.
-That run was built to the earlier contract of 200 ps at SS and 120 ps at FF, and no top has been
-routed on the current one since. The figures come from ``flow/checks/flat_timing.sh`` on the
-sign-off runs' netlists and extracted parasitics. The
-arrivals are late arrivals with the 5% derate, counted from the ``clk`` port.
+The tables give what flat timing of the release run R1 measured (``flow/checks/flat_timing.sh`` on
+the sign-off runs' netlists and extracted parasitics of both levels). Arrivals are late arrivals
+with the 5% derate, counted from the ``clk`` port. A partition pin is timed at the first cells
+that its clock net reaches inside the partition, so it includes the short wire from the pin.
 
-================ ============ ============ ==================== ====================
-Partition pin    Target SS    Target FF    Measured SS          Measured FF
-================ ============ ============ ==================== ====================
-``u_port0/clk``  172 ps       118 ps       169.3 ps             115.4 ps
-``u_port1/clk``  172 ps       118 ps       171.8 ps             117.4 ps
-``u_port2/clk``  172 ps       118 ps       169.1 ps             114.7 ps
-``u_port3/clk``  172 ps       118 ps       175.6 ps             122.0 ps
-================ ============ ============ ==================== ====================
+================ ============ ============ ============ ============
+Partition pin    Target SS    Measured SS  Target FF    Measured FF
+================ ============ ============ ============ ============
+``u_port0/clk``  172 ps       189.8 ps     118 ps       130.1 ps
+``u_port1/clk``  172 ps       183.2 ps     118 ps       122.8 ps
+``u_port2/clk``  172 ps       190.8 ps     118 ps       130.9 ps
+``u_port3/clk``  172 ps       183.0 ps     118 ps       122.5 ps
+================ ============ ============ ============ ============
 
 ==================================== =================== =================== ===================
 Sinks                                Target SS           Measured SS         Measured FF
 ==================================== =================== =================== ===================
-partition sinks, from the pin        278 +/- 40 ps       250.4 to 310.6 ps   156.5 to 205.9 ps
-partition flops, flat, each copy     450 +/- 50 ps       419.5 to 481.2 ps   271.2 to 327.9 ps
-partition SRAMs, flat                450 +/- 50 ps       466.0 to 486.2 ps   306.1 to 326.3 ps
-spine flops, flat                    450 +/- 50 ps       408.2 to 471.6 ps   243.4 to 306.1 ps
-filter table, flat                   450 +/- 50 ps       440.6 ps            271.1 ps
-every core sink: latest              at most 595 ps      486.2 ps            327.9 ps
-every core sink: skew                at most 100 ps      78.0 ps             84.5 ps
-``hclk`` flops (not judged)                              96.5 to 112.4 ps    57.5 to 74.2 ps
+partition sinks, from the pin        278 +/- 40 ps       227.1 to 317.7 ps   145.5 to 216.8 ps
+partition flops, flat, each copy     450 +/- 50 ps       410.1 to 508.6 ps   268.0 to 347.8 ps
+partition flops, skew in each copy                       86.5 ps             69.2 ps
+partition SRAMs, flat                450 +/- 50 ps       463.7 to 481.9 ps   301.3 to 318.0 ps
+spine flops, flat                    450 +/- 50 ps       416.8 to 525.6 ps   243.8 to 350.1 ps
+filter table, flat                   450 +/- 50 ps       449.2 ps            273.6 ps
+every core sink: latest              at most 595 ps      525.6 ps            350.1 ps
+every core sink: skew                at most 100 ps      115.5 ps            106.3 ps
+``hclk`` flops (not judged)                              122.8 to 129.8 ps   74.3 to 81.3 ps
 ==================================== =================== =================== ===================
 
-Against the current contract, all four pins of run T5 lie within 4 ps of 172 ps at SS and
-of 118 ps at FF. The spine flops
-span 63 ps, the widest group, mostly between the free branch and the two gated branches that the
-balance step aligns only by their means.
+=================== ===================== ================ ===========
+Level               Hold cells            Share of area    Limit
+=================== ===================== ================ ===========
+``eq_port``         3,037                 6.57%            under 10%
+``sheki_eq`` spine  1,078, and 694 other  2.59%            under 10%
+                    HB cells
+=================== ===================== ================ ===========
+
+The contract is not met. Every pin lies 11 to 19 ps late at SS, and ``u_port0`` and ``u_port2``
+12 to 13 ps late at FF. The balance step put no buffer on a partition branch in this run, since the
+partitions' mean led every spine branch. The pins are late because the step judges them on
+placement estimates, which read them about 164 ps, 19 to 27 ps below the extracted figures, and
+it never looks at FF (Sheki-EQ design review, findings C16 and C17). The partition's own sign-off
+counts from its registers and is not moved by the pin figure, but at FF the spine's command
+registers are clocked up to 52 ps ahead of a north copy's mean, where its SDC allows 42 ps
+(finding C18). Flat hold is still met at both corners (+24.1 ps at SS, +2.7 ps at FF).
+
+Flat skew misses the limit by 15.5 ps at SS and 6.3 ps at FF. The spine's free register branch
+alone spans 108.8 ps (416.8 to 525.6 ps), and the partition copies together span 98.5 ps, each
+86.5 ps, because their earliest flops come 227 to 231 ps after the pin, sooner than the sink
+target allows (finding C19). The balance step moves a branch only at its root, so it cannot
+narrow one.

@@ -7,8 +7,11 @@ trees for the core clock ``clk`` and the fabric clock ``hclk``. The chip places 
 its ports, feeds VDD and VSS through bumps onto its M9 straps and brings in both clocks and both
 resets. Ports, formats and registers are specified in the Sheki-EQ interface document.
 
-The block is not signed off. Measured figures come from the last full pass (partition run P5 and
-the top of run T5 built on it), each with its run, and the release run will replace them.
+Release 1.0 comes from the release run R1, one ``make signoff`` from a clean checkout with an
+empty build folder, and every measured figure here is that run's. ``signoff`` passes both levels,
+each on its routed ECO result. The project's own checks still hold three items open (flat timing
+across both levels, the partition pin latency contract and the partition's utilization), so the
+block as a whole is not signed off. The section "Open items" gives each with its figure.
 
 Outline and notch
 -----------------
@@ -26,8 +29,7 @@ die             335.232 x 259.2 (86,892 um2)                 2 x 134.784 + 55.29
 notch           x = 139.968 to 195.264, y = 213.84 to 259.2  spine width by ``NOTCH_DEPTH`` of 45.36
 =============== ============================================ =======================================
 
-The die stays within the outline goal of 87,000 um2. Runs P5 and T5 were built at the earlier
-partition width of 133.056 um, so their die was 331.776 um by 259.2 um. The copies sit at
+The die stays within the outline goal of 87,000 um2. The copies sit at
 (5.184, 129.6) in R0 (``u_port0``), (5.184, 0) in MX (``u_port1``), (195.264, 129.6) in MY
 (``u_port2``) and (195.264, 0) in R180 (``u_port3``).
 
@@ -111,26 +113,27 @@ Both trees are inside the block. ``clk`` runs from its pin up a buffered trunk o
 centerline to a central tap, which feeds the four partition pins and the spine's own tree. ``hclk``
 has a small tree at the spine's south end. The plan's target for ``clk`` is 0.45 +/- 0.05 ns at
 every flop and SRAM clock pin at SS, and the specification's limits are 595 ps and a skew of
-100 ps. Since the budgets count from the block's registers, the chip's tree must reach ``clk`` earlier than the registers that talk to the block by about this
-insertion delay, or those paths must absorb the difference. Flat timing on extracted parasitics
-measured the following, counted from the clock pins with the 5% derate (run T5 on P5, Sheki-EQ
-clock plan, section "Targets and measurements").
+100 ps. Since the budgets count from the block's registers, the chip's tree must reach ``clk``
+earlier than the registers that talk to the block by about this insertion delay (about 460 ps at
+SS and 300 ps at FF on average), or those paths must absorb the difference. Flat timing on
+extracted parasitics measured the following in run R1, counted from the clock pins with the 5%
+derate (Sheki-EQ clock plan, section "Targets and measurements").
 
 ==================================== ==================== ====================
 Sinks                                SS                   FF
 ==================================== ==================== ====================
-partition clock pins                 169.1 to 175.6 ps    114.7 to 122.0 ps
-partition flops, every copy          419.5 to 481.2 ps    271.2 to 327.9 ps
-partition SRAMs                      466.0 to 486.2 ps    306.1 to 326.3 ps
-spine flops                          408.2 to 471.6 ps    243.4 to 306.1 ps
-filter table                         440.6 ps             271.1 ps
-latest core sink                     486.2 ps             327.9 ps
-core skew                            78.0 ps              84.5 ps
-``hclk`` flops                       96.5 to 112.4 ps     57.5 to 74.2 ps
+partition clock pins                 183.0 to 190.8 ps    122.5 to 130.9 ps
+partition flops, every copy          410.1 to 508.6 ps    268.0 to 347.8 ps
+partition SRAMs                      463.7 to 481.9 ps    301.3 to 318.0 ps
+spine flops                          416.8 to 525.6 ps    243.8 to 350.1 ps
+filter table                         449.2 ps             273.6 ps
+latest core sink                     525.6 ps             350.1 ps
+core skew                            115.5 ps             106.3 ps
+``hclk`` flops                       122.8 to 129.8 ps    74.3 to 81.3 ps
 ==================================== ==================== ====================
 
-The release run builds a wider partition with a new hold margin and chain order, so these figures
-will be replaced by that run's.
+The core skew is over the specification's 100 ps, and the partition pins lie outside the
+contract's 172 +/- 10 ps at SS (section "Open items").
 
 ``hclk`` is asynchronous to ``clk``. It needs no phase or frequency relation to ``clk``, and the two
 trees need no balance. The domains meet only at the crossings listed in ``signoff/sheki_eq.toml``:
@@ -159,17 +162,17 @@ over the notch feed nothing. Each ``fakeram7_128x64`` counts 3 mW and the ``fake
 4 mW. The chip's bumps must be at least as dense as that, and the chip's own drop up to the bumps
 is not part of the 3%.
 
-============================== ========== ================= ======
-Figure                         Limit      Measured          Run
-============================== ========== ================= ======
-static drop, partition         0.75%      0.64% (4.47 mV)   P5
-static drop, top at the bumps  2.25%      1.31%             T5
-power, partition               none       49.2 mW           P5
-power, top                     none       221.2 mW          T5
-============================== ========== ================= ======
+============================== ========== =================== ======
+Figure                         Limit      Measured            Run
+============================== ========== =================== ======
+static drop, partition         0.75%      0.557% (3.90 mV)    R1
+static drop, top at the bumps  2.25%      1.33% (9.33 mV)     R1
+power, partition               none       49.0 mW             R1
+power, top, spine and table    none       222.0 mW            R1
+============================== ========== =================== ======
 
 ``flow/sheki_eq/bump_sources.py`` generated the feed points (``signoff/sheki_eq.power.toml``) from
-the floorplan of run T5, and ``make bumps`` writes them again from the release floorplan.
+the top's floorplan, and ``make bumps`` writes them again.
 
 Resets
 ------
@@ -205,9 +208,21 @@ Ports                    Chains in                Clock     Chains
 Each partition stitches its flops into four chains from bit 0 (``SCAN_FIRST_BIT``), and the top
 stitches its own into chains 16 to 19 (``SCAN_DOMAINS = clk clk clk hclk``). A clock's flops are
 cut into bands of nearly equal count, one a chain, and the last band takes the remainder. The scan flops
-have only a ``QN`` output, so a chain may invert. Chain lengths are not yet written in a run
-record, and the scan shift check of the release run gives each chain's length and polarity. In
-runs P5 and T5 that check passed on all 20 chains.
+have only a ``QN`` output, so a chain may invert. The scan shift simulation of run R1 passed on all
+20 chains and gives their lengths:
+
+=============== ========== ===============
+Chains          Flops      Polarity
+=============== ========== ===============
+``4p``          711        inverting
+``4p+1`` to 3   714        non-inverting
+16              1,989      inverting
+17              1,986      non-inverting
+18              1,985      inverting
+19              175        inverting
+=============== ========== ===============
+
+A full load takes 1,989 shift cycles.
 
 Shifting needs ``test_mode`` = 1, ``scan_en`` = 1, both resets high and both clocks at 100 MHz.
 ``scan_en`` opens every clock gate. The constraints time only ``func`` and ``shift``, so capture
@@ -226,24 +241,28 @@ to 3 mW and 4 mW added by the sign-off configuration.
 Open items
 ----------
 
-This section follows the release run. At the time of writing, the pending list
-(``signoff/pending``) and the README give these misses.
+These items of run R1 stand open in the pending list (``signoff/pending``).
 
-================================ ========================================================= ========
-Check                            Figure                                                    Run
-================================ ========================================================= ========
-partition hold at FF             -0.7 ps on one scan path                                  P5
-partition slew                   up to 32 ps over 320 ps on 46 pins of one net             P5
-partition utilization, channels  52.67% against 52%, an 18.09 um channel against 12 um     P5
-top routing, DRC, LVS            784 router markers around the filter table, 54 shorts     T5
-top slew                         up to 89 ps over 320 ps on 36 pins at SS                  T5
-top setup, ``func`` at SS        -81.8 ps on the ``eq_comp`` gain products, 34 endpoints   T5
-top hold at FF                   -4.3 ps on 5 scan endpoints                               T5
-flat setup at SS, hold at FF     -81.8 ps (42 endpoints), -5.8 ps (26 scan endpoints)      T5 on P5
-cell count                       183,434 against the estimate of about 116,000             P5, T5
-mutants                          19 of 20 caught, the survivor changes ``idft_tdata`` only P5, T5
-                                 while ``idft_tvalid`` is low
-================================ ========================================================= ========
+================================ ============================================================ ======
+Item                             Figure and cause                                             Run
+================================ ============================================================ ======
+flat setup at SS, ``func``       -43.6 ps on five scan inputs into ``u_port1`` and            R1
+                                 ``u_port3``, which each level meets alone. The top's port
+                                 buffers on those inputs are HB delay cells whose 303 ps
+                                 slew the partition's timing view can't see.
+core skew, flat                  115.5 ps at SS and 106.3 ps at FF against 100 ps. The        R1
+                                 spine's free register tree spans 108.8 ps, each partition
+                                 copy 86.5 ps.
+partition pin latency            183.0 to 190.8 ps at SS and 122.5 to 130.9 ps at FF,         R1
+                                 against 172 and 118 ps +/- 10 ps
+partition utilization            52.57% against 52%                                           R1
+cell count                       189,378 against the estimate of about 116,000                R1
+mutants                          the top's draw catches 30 of 30 and 19 of 20, the            R1
+                                 partition's 28 of 30 and 18 of 20. The survivors change
+                                 outputs only while they carry nothing, need a slot order
+                                 that doesn't occur, or show only from a power-up state that
+                                 no input can load.
+================================ ============================================================ ======
 
 Views
 -----

@@ -548,22 +548,92 @@ Ports           Input delay     Output delay
 AHB-Lite        1.0 ns          1.0 ns
 =============== =============== ================
 
-Partition budgets hold for all four placements:
+Partition budgets hold for all four placements. They count from the mean clock arrival at the
+partition's registers, and the partition's SDC gives the top's tree 172 ps at SS and 118 ps at FF
+to its clock pin as source latency (section "Clock plan"). The minimum delays are the SDC's. For
+an input it is how early the signal may change against the mean, and for an output the negative
+of how long it must hold past it:
 
-=============== ================================= ==================================
-Ports           Input delay                       Output delay
-=============== ================================= ==================================
-``rx_*``        0.50 ns                           0.60 ns
-``sp_*``        0.45 ns (registered at the spine) 0.45 ns (registered at the partition)
-=============== ================================= ==================================
+=============== ============================ ============== =============== ====================
+Interface       Ports                        ``func``       ``shift``       Minimum, SS / FF
+                                             in / out       in / out        in; out
+=============== ============================ ============== =============== ====================
+``rx_*``        ``rx_*_tvalid``, ``tdata``,  0.50 / 0.60 ns 4.0 / 4.0 ns    0; 0
+                ``tlast`` in, ``tready`` out
+``sp_*``        ``sp_cmd_*`` in, the rest    0.45 / 0.45 ns 4.0 / 4.0 ns    -10 / -10 ps;
+                out                                                         -60 / -40 ps
+reset           ``rst_n``                    0.45 ns        4.0 ns          -10 / -10 ps
+reset           ``rst_pin_n`` to ``tready``  0.80 ns        4.2 ns          no hold check
+scan            ``scan_in`` in,              0.45 / 0.45 ns 4.0 / 4.0 ns    0; 0
+                ``scan_out`` out
+=============== ============================ ============== =============== ====================
 
 The 0.05 ns between the top's 0.45 ns and the partition's 0.50 ns on the stream inputs is the
 top's port buffer and the wire across the edge channel. On ``sp_*`` both sides are registered, so
 the 1.0 ns period is split into 0.45 ns inside the partition, 0.45 ns inside the spine and 0.10 ns
-for the wire between them. Minimum delays depend on the corner within the one SDC, since SS and
-FF have different skew and OCV, and the hold margin is shared between the partition and the top's
-wiring (finding R7). Timing closes at SS for setup and at SS and FF for hold with 5% OCV, and then
-flat on extracted parasitics across both levels.
+for the wire between them. ``rst_n`` comes from the spine's reset synchronizer and is budgeted as
+a spine output. ``rst_pin_n`` is the chip's raw reset, which pulls both ``tready`` outputs low
+through one gate, so it gets the output budget plus 0.20 ns and no hold check. The shift budgets
+are 40% of the 10 ns shift period. The minimum delays follow the spread of the spine's registers
+about each copy's mean. A spine register may be clocked 50 ps from the mean at SS and lose 20 ps
+to derating outside the partition (30 and 12 ps at FF), and a launch gives at least 50 ps (SS) or
+26 ps (FF) of clock-to-output and 10 or 6 ps of wire. Inputs may therefore change 10 ps ahead of
+the mean, and outputs must hold 60 ps (SS) or 40 ps (FF) past it. Minimum delays depend on the
+corner within the one SDC, since SS and FF have different skew and OCV, and the hold margin is
+shared between the partition and the top's wiring (finding R7). Timing closes at SS for setup and
+at SS and FF for hold with 5% OCV, and then flat on extracted parasitics across both levels.
+
+The scan inputs have the same 0.45 ns as the top's ``scan_in`` ports, so the budgets leave
+nothing for the top's port buffer and its wire to the partition. Each level meets its own budget,
+and flat timing then misses (finding C20 of the design review).
+
+Flat timing of the release run R1 measured these worst slacks at each boundary, as setup / hold in
+ps, through the pins of each placement's interface, in ``func``:
+
+====================== ====== ================ ================ ================ ================
+Interface              Corner ``u_port0``      ``u_port1``      ``u_port2``      ``u_port3``
+====================== ====== ================ ================ ================ ================
+``rx_*`` in            SS     9.0 / 106.2      1.5 / 116.5      8.9 / 105.1      0.4 / 117.0
+``rx_*`` in            FF     246.6 / 11.3     246.7 / 20.4     247.1 / 10.4     246.2 / 20.9
+``rx_*`` out           SS     69.0 / 166.9     126.3 / 164.8    68.0 / 168.0     93.7 / 164.4
+``rx_*`` out           FF     171.2 / 90.3     233.2 / 84.7     167.4 / 91.1     208.9 / 84.1
+``sp_*`` in            SS     162.6 / 249.2    190.1 / 257.4    169.4 / 243.8    183.9 / 255.1
+``sp_*`` in            FF     584.4 / 96.9     583.6 / 104.1    591.6 / 92.2     588.1 / 102.1
+``sp_*`` out           SS     303.5 / 64.2     405.2 / 99.2     327.0 / 94.7     419.8 / 126.7
+``sp_*`` out           FF     605.5 / 8.5      668.4 / 42.1     614.8 / 36.0     679.3 / 60.2
+reset in               SS     69.0 / 213.5     135.8 / 232.6    68.0 / 215.4     93.7 / 182.4
+reset in               FF     171.2 / 82.9     233.2 / 95.0     167.4 / 80.0     208.9 / 56.6
+scan in                SS     8.8 / 257.7      -9.3 / 200.8     2.5 / 249.6      -43.6 / 285.5
+scan in                FF     253.2 / 108.8    233.4 / 88.4     245.1 / 103.2    226.4 / 124.1
+scan out               SS     41.2 / 223.3     78.8 / 210.9     32.6 / 237.6     67.5 / 233.3
+scan out               FF     191.2 / 125.5    227.1 / 110.2    185.4 / 138.7    217.4 / 124.3
+====================== ====== ================ ================ ================ ================
+
+and in ``shift``:
+
+====================== ====== ================ ================ ================ ================
+Interface              Corner ``u_port0``      ``u_port1``      ``u_port2``      ``u_port3``
+====================== ====== ================ ================ ================ ================
+``rx_*`` in            SS     5409.0 / 106.2   5401.5 / 116.5   5408.9 / 105.1   5400.4 / 117.0
+``rx_*`` in            FF     5646.6 / 11.3    5646.7 / 20.4    5647.1 / 10.4    5646.2 / 20.9
+``rx_*`` out           SS     69.0 / 166.9     135.8 / 164.8    68.0 / 168.0     93.7 / 164.4
+``rx_*`` out           FF     171.2 / 90.3     233.2 / 84.7     167.4 / 91.1     208.9 / 84.1
+``sp_*`` in            SS     9112.6 / 249.2   9140.1 / 257.4   9119.5 / 243.8   9133.9 / 255.1
+``sp_*`` in            FF     9534.4 / 96.9    9533.6 / 104.1   9541.6 / 92.2    9538.1 / 102.1
+``sp_*`` out           SS     9253.5 / 64.2    9355.2 / 99.2    9277.0 / 94.7    9369.8 / 126.7
+``sp_*`` out           FF     9555.5 / 8.5     9618.4 / 42.1    9564.8 / 36.0    9629.3 / 60.2
+reset in               SS     69.0 / 213.5     135.8 / 232.6    68.0 / 215.4     93.7 / 182.4
+reset in               FF     171.2 / 82.9     233.2 / 95.0     167.4 / 80.0     208.9 / 56.6
+scan in                SS     5408.8 / 257.7   5390.7 / 200.8   5402.5 / 249.6   5356.4 / 285.5
+scan in                FF     5653.2 / 108.8   5633.4 / 88.4    5645.1 / 103.2   5626.4 / 124.1
+scan out               SS     5541.2 / 223.3   5578.9 / 210.9   5532.6 / 237.6   5567.5 / 233.3
+scan out               FF     5691.2 / 125.5   5727.1 / 110.2   5685.4 / 138.7   5717.4 / 124.3
+====================== ====== ================ ================ ================ ================
+
+Negative figures are misses. The ``rst_n`` and ``rx_*`` output rows share their worst setup path,
+from the top's ``rst_n`` port through the reset gate onto ``tready``. At FF the smallest boundary
+hold slacks are on ``sp_*`` outputs (8.5 ps in ``u_port0``) and ``rx_*`` inputs (10.4 ps in
+``u_port2``).
 
 Scan
 ----

@@ -289,3 +289,23 @@ routing overflow and DRC the router's violation count; both stay "not run" until
      - 0
      - 0 (sign-off DRC clean, LVS clean)
      - 6,572 um2 cells
+   * - R1
+     - ``eq_port``
+     - release run, ``make signoff`` from a clean checkout of 87a0f60, through its ECO (equal to P9 with E3); SIGNOFF PASS
+     - +6.2 (sign-off)
+     - 0 (sign-off)
+     - +34.5 (sign-off)
+     - +0.55 (sign-off)
+     - 0
+     - 0 (sign-off DRC clean, LVS clean)
+     - 4,698 um2 cells
+   * - R1
+     - ``sheki_eq``
+     - release run, through its ECO (equal to T13 with E5); SIGNOFF PASS
+     - +1.9 (sign-off)
+     - 0 (sign-off)
+     - +24.1 (sign-off)
+     - +5.2 (sign-off)
+     - 0
+     - 0 (sign-off DRC clean, LVS clean)
+     - 6,572 um2 cells

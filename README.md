@@ -9,17 +9,24 @@ ports, solves every pair, compensates the shaping filter from a `fakeram_256x64`
 equalized pair per cycle to the IDFT. Configuration, status and the filter table sit behind a
 32-bit AHB-Lite slave on the 400 MHz fabric clock.
 
-![sheki_eq (run T13 with its ECO E5): four eq_port copies around the spine, the spine's cells coloured by unit, the filter table in its south-east and the notch at its north end](runs/sheki_eq_routed.png)
+<img src="runs/sheki_eq_release.png" width="420" alt="sheki_eq of release run R1: four eq_port copies around the spine, the spine's cells coloured by unit, the filter table in its south-east and the notch at its north end">
 
-Both levels sign off: `signoff run` gives SIGNOFF PASS for the partition (run P9 with its routed
-ECO E3) and for the top (run T13 with its routed ECO E5), each on its own routed database, GDS and
-views. Each level's flow ends in a routed ECO stage that swaps cells to their SLVT twins on paths
-short of setup, grows drivers for slew, moves the clock pins of port registers that arrive far
-from the mean and adds delay cells for hold, then routes what moved (`flow/eco.mk`). The project's
-own checks still hold two items open: flat timing across both levels and the partition's
-utilization (52.57% against 52%); they stand in `signoff/pending` with their figures and causes.
-These results come from stage-by-stage runs of the make targets; the release run, one clean
-`make signoff` from an empty build folder, has not been made yet.
+## Release 1.0
+
+Release 1.0 (tag `v1.0`) is the design as built by the release run R1: one `make signoff` from a
+clean checkout of commit 87a0f60 with an empty build folder, which took 2 h 50 min on this machine
+(its record is in `runs/`). The commits after 87a0f60 change only the project's own checks and the
+documents; the flow, RTL and constraints are the same, and the own checks were run again on R1's build
+at commit b5df3e7, whose checks the tagged commit keeps.
+
+- `signoff` gives SIGNOFF PASS for both levels, each on its routed ECO result: `eq_port` (28
+  checks) and `sheki_eq` (29 checks), and SIGNOFF PASS again for both with `--release`.
+- The block is not signed off as a whole, since the project's own checks hold three items open:
+  flat timing across both levels misses setup by 43.6 ps at SS on five scan inputs and core skew by
+  15.5 ps, the partition clock pins lie 11 to 19 ps past their contract of 172 ps at SS, and the
+  partition's utilization is 52.57% against 52%. Section "Open items" gives their causes.
+- The hand-off views (`make views`) of R1 are listed in section "Hand-off views"; chip integration
+  reads the Sheki-EQ integration notes.
 
 The RTL is frozen at commit f5a4cbe: a later RTL change needs a reason from a report, a review or a
 failing test. One has been made since: the compensation's gain product and carry-propagate sum are
@@ -28,50 +35,54 @@ SS in run T5.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; each run's record in `runs/` names the
-files that built it (partition run P9 with its ECO E3, top run T13 with its ECO E5 on them, flow of
-commit 7e2d2de). Sign-off figures come from `signoff run` with
-extracted parasitics; flat figures from `flow/checks/flat_timing.sh` on the sign-off runs'
-netlists and parasitics (both levels, SPEF per copy). Paths through the SRAMs rest on their
-typical-only views and are estimates.
+Every figure comes from the release run R1 (commit 87a0f60). Its partition and top reproduce runs
+P9 with its ECO E3 and T13 with its ECO E5 exactly: their netlists, views and sign-off figures are equal. Sign-off figures come from
+`signoff run` with extracted parasitics; flat figures from `flow/checks/flat_timing.sh` on the
+sign-off runs' netlists and parasitics (both levels, SPEF per copy). Paths through the SRAMs rest
+on their typical-only views and are estimates.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Throughput, 960-bin blocks | 480 cycles a block | 480 (`FIGURE block_cycles`) | E5 sign-off bench |
-| Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches | pass; top 30 of 30 and 19 of 20 mutants; partition 98.27% and 98.24%, 28 of 30 and 18 of 20 | E5, E3 sign-off runs |
-| Partition sign-off | PASS | PASS, 28 checks | P9 with E3 |
-| Top sign-off | PASS | PASS, 29 checks | T13 with E5 |
-| Partition setup / hold, sign-off | 0 | +6.2 ps SS / +0.55 ps FF; top +1.9 ps SS / +5.2 ps FF | E3, E5 |
-| Setup WNS, flat, SS func / shift | 0 | -43.6 ps at SS func (5 endpoints, scan inputs into the partitions; open) | E5 on E3 |
-| Hold WNS, flat, SS / FF | 0 | +24.1 ps / +2.7 ps | E5 on E3 |
-| Core insertion delay, flat, every flop and SRAM clock pin | at most 595 ps | 525.6 ps at SS, 350.1 ps at FF | E5 on E3 |
-| Core skew, flat | at most 100 ps | 115.5 ps at SS and 106.3 ps at FF (open) | E5 on E3 |
-| Hold buffers | under 10% of cell area | partition 6.57%; top 1.67% | E3, E5 |
-| SLVT share of cells | at most 25% | partition 11.44%; top 6.71%; whole design 10.35% | E3, E5 |
-| Partition utilization | 52% | 52.57% (open) | E3 |
-| Plain channels | at most 12 um | partition 5.67 um; top 5.13 um | E3, E5 |
-| Static IR drop, 3 mW a 128x64 SRAM, 4 mW the table | 3% in total: 0.75% partition, 2.25% top | 0.557% partition (49.0 mW); 1.33% top at the bumps | P9, E5 |
-| Routing and DRC | clean | clean at both levels, LVS without shorts or opens | E3, E5 |
-| Scan shift through every chain | pass | 4 of 4 partition chains, 20 of 20 top chains (16 through the partitions, 17,547 flops) | E3, E5 |
-| No control output unknown after each reset | none | none, 132 checks | `tests/fourstate/run.sh` |
-| Cell count | about 116,000 | partition 36,496; top 43,394; whole design 189,378 | E3, E5 |
-| Die / partition outline | at most 87,000 um2 / 17,500 um2 | partition 134.784 x 129.6 um (17,468 um2); top 335.232 x 259.2 um (86,892 um2) | E3, E5 |
+| Target | Specification | Measured in R1 |
+|---|---|---|
+| Throughput, 960-bin blocks | 480 cycles a block | 480 (`FIGURE block_cycles`, top sign-off bench) |
+| Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches | pass; top 30 of 30 and 19 of 20 mutants; partition 98.27% and 98.24%, 28 of 30 and 18 of 20 |
+| Partition sign-off | PASS | PASS, 28 checks |
+| Top sign-off | PASS | PASS, 29 checks |
+| Setup / hold at sign-off | 0 | partition +6.2 ps SS / +0.55 ps FF; top +1.9 ps SS / +5.2 ps FF |
+| Setup WNS, flat, SS func / shift | 0 | -43.6 ps at SS func (5 endpoints, scan inputs into `u_port1` and `u_port3`; open) / +68.0 ps |
+| Hold WNS, flat, SS / FF | 0 | +24.1 ps / +2.7 ps |
+| Core insertion delay, flat, every flop and SRAM clock pin | at most 595 ps | 525.6 ps at SS, 350.1 ps at FF |
+| Core skew, flat | at most 100 ps | 115.5 ps at SS and 106.3 ps at FF (open) |
+| Partition clock pin latency, flat | 172 ps at SS, 118 ps at FF, each within 10 ps | 183.0 to 190.8 ps at SS, 122.5 to 130.9 ps at FF (open) |
+| Hold cells | under 10% of cell area | partition 6.57%; top 2.59% |
+| SLVT share of cells | at most 25% | partition 11.44%; top 6.71%; whole design 10.35% |
+| Partition utilization | 52% | 52.57% (open) |
+| Plain channels | at most 12 um | partition 5.67 um; top 5.13 um |
+| Static IR drop, 3 mW a 128x64 SRAM, 4 mW the table | 3% in total: 0.75% partition, 2.25% top | 0.557% partition (49.0 mW); 1.33% top at the bumps (222.0 mW) |
+| Routing, DRC and LVS | clean | clean at both levels, LVS without shorts or opens |
+| Scan shift through every chain | pass | 4 of 4 partition chains, 20 of 20 top chains (16 through the partitions, 17,547 flops) |
+| No control output unknown after each reset | none | none, 132 checks |
+| Cell count | about 116,000 | partition 36,496; top 43,394; whole design 189,378 |
+| Die / partition outline | at most 87,000 um2 / 17,500 um2 | partition 134.784 x 129.6 um (17,468 um2); top 335.232 x 259.2 um (86,892 um2) |
 
 ## Open items
 
 Every miss of a sign-off check and of the project's own checks stands in `signoff/pending` with
 its figure and cause. In short:
 
-- Flat timing (run E5 on E3) meets hold at both corners but misses setup by 43.6 ps at SS on five
-  scan inputs into the partitions, which each level meets alone, and core skew by 15.5 ps at SS
-  (115.5 ps: spine flops 416.8 to 525.6 ps, and 86.5 ps inside each partition, where the
-  free register tree spreads wider than the gated branch).
-- Partition utilization is 52.57% against 52% (run E3).
-- The release run (one clean `make signoff` from an empty build folder) has not been made: the
-  figures here come from stage-by-stage runs of its targets in one build folder. The partition's
-  ECO was not run again after the last changes of `eco.tcl`, which touch no step that it takes.
-- The design is larger than the requirements' estimate (189,378 cells against about 116,000, runs
-  E3 and E5); the plan gives the size per unit.
+- Flat setup misses by 43.6 ps at SS in `func` on five scan inputs into `u_port1` and `u_port3`,
+  which each level meets alone. The top's port buffers on those inputs are HB delay cells whose
+  303 ps slew the partition's timing view can't see. With those 15 port buffers as `BUFx4` cells,
+  flat timing of R1's netlists read +0.4 ps at SS and unchanged hold (the release run's record);
+  the change is not in the layout.
+- Core skew is 115.5 ps at SS and 106.3 ps at FF against 100 ps: the spine's free register tree
+  spans 108.8 ps alone, and each partition copy 86.5 ps, whose earliest flops come sooner after
+  the pin than the plan's sink target allows.
+- The partition clock pins are reached at 183.0 to 190.8 ps at SS and 122.5 to 130.9 ps at FF,
+  outside the contract of 172 and 118 ps +/- 10 ps (all four at SS, `u_port0` and `u_port2` at
+  FF). The top's balance step judges the pins on placement estimates and never at FF.
+- Partition utilization is 52.57% against 52%.
+- The design is larger than the requirements' estimate (189,378 cells against about 116,000); the
+  plan gives the size per unit.
 - Mutants: the top's draw catches 30 of 30 and 19 of 20 (control), the partition's 28 of 30 and 18
   of 20. The survivors change no specified behaviour that the bench can reach: the top's 96 and the
   partition's 31 and 101 change the outputs only while they carry nothing (`idft_tdata` between
@@ -81,6 +92,8 @@ its figure and cause. In short:
   at 0, which no input can load, so the first block after power-up from a zero state is untested.
   Mutant 15 of the partition's draw is caught by the errors run's surplus estimate beats.
 - The flow's own drop analysis is off at both levels; `signoff`'s grid and ir checks judge the grid.
+- The design review's findings C16 to C20 (pin contract, balance step, boundary hold at FF, skew,
+  scan-input slew) have no fix in this release.
 
 ## Building and testing
 
@@ -104,20 +117,23 @@ routed ECO run of the top.
 | `make early` | `signoff run --early` on both levels |
 | `make bumps` | regenerates the top's bump feed points (`signoff/sheki_eq.power.toml`) from its floorplan |
 | `make eq_port-eco`, `make sheki_eq-eco` | a level's routed ECO, into `build/NAME/results/asap7/NAME/eco`; `make eq_port-eco-abstract` writes the partition's views from it |
-| `make signoff` | both levels to GDS, views and their routed ECO, `signoff run` in full on each ECO result, partition first, then the project's own checks |
+| `make signoff` | both levels to GDS, views and their routed ECO, `signoff run` in full on each ECO result, then the project's own checks (`flow/signoff.sh`); the partition's ECO and sign-off run beside the top's flow, and each step's log goes to `build/signoff-logs/` |
 | `make checks` | the project's own checks alone, on what is built |
 
 The project's own checks (`flow/checks/own_checks.sh`) cover what `signoff` doesn't measure: the scan
 shift simulation of both levels (`tests/scan/run.sh`), flat timing with insertion delay and skew
-per partition, spine and macro group (`flow/checks/flat_timing.sh`), hold-buffer area, SLVT share,
+per partition, spine and macro group, the partition clock pins against their latency contract and
+the worst slack through each partition's interfaces (`flow/checks/flat_timing.sh`), hold-buffer area, SLVT share,
 utilization, plain channels and macro power (`flow/checks/db_checks.sh`), and the four-state reset
 check. Each has a negative test (`--self-test`) that it must fail on a bad input. A failing check
 counts as open, not failed, while `signoff/pending` holds a row with its `own:` key.
 
 Builds go to `build/`, which may be a link to a cache folder. Every result rebuilds from the
-committed files. The partition's runs used 8 threads, run T13 used 12 for every stage of the top and
-its ECO E5 12 as well; the make targets default to 4 (`FLOW_CORES`). Run T11's two routes on 12 threads gave the
-same markers at every iteration; runs at other counts were not compared.
+committed files. A run repeats exactly only at the same thread count, so `make signoff` pins the
+counts of the signed-off runs: 8 threads for the partition's flow and ECO, 12 for the top's
+(`EQ_PORT_CORES`, `SHEKI_EQ_CORES`); the other make targets default to 4 (`FLOW_CORES`). At those
+counts the release run R1 gave the same netlists and views as the stage-by-stage runs P9, E3, T13
+and E5.
 
 ## Hand-off views
 
@@ -143,8 +159,8 @@ equal to the partition's GDS and nothing drawn in the notch, and each SDC must r
 on the netlist without a message. ASAP7 has one set of extraction rules, so the SS and FF
 parasitics are the same extraction. The SRAM cells are empty in the GDS, since the platform has no
 layout for them. `HANDOFF_PORT_RUN`, `HANDOFF_TOP_RUN` and `HANDOFF_DIR` name other results folders
-and another output folder, and `HANDOFF_CORES` (default 2) the threads of each session. From runs
-P5 and T5 the views took 7 minutes here.
+and another output folder, and `HANDOFF_CORES` (default 2) the threads of each session. From run R1
+the views took about 10 minutes here.
 
 ## Tools
 
