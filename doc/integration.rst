@@ -168,7 +168,7 @@ Figure                         Limit      Measured            Run
 static drop, partition         0.75%      0.557% (3.90 mV)    R1
 static drop, top at the bumps  2.25%      1.33% (9.33 mV)     R1
 power, partition               none       49.0 mW             R1
-power, top, spine and table    none       222.0 mW            R1
+power, whole block             none       222.0 mW            R1
 ============================== ========== =================== ======
 
 ``flow/sheki_eq/bump_sources.py`` generated the feed points (``signoff/sheki_eq.power.toml``) from

@@ -104,8 +104,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's tests, `signoff run` on the bench with coverage and mutants, the four-state
 reset simulation, the partition's flow through placement with the floorplan check, and
 `signoff run --early` on both levels. Its independent steps run three at a time with 4 threads
-each; it took 15 minutes 18 seconds on a clean checkout here (commit 7e2d2de), beside a
-routed ECO run of the top.
+each; it took 16 minutes 15 seconds on a clean checkout here (commit 68f2154) on an otherwise
+idle machine.
 
 | Target | What it does |
 |---|---|
