@@ -508,7 +508,6 @@ def check(options):
     report.unlink(missing_ok=True)
     limits = read_limits(options.limits)
     contract = read_contract(options.port_sdc)
-    port_interfaces(options.port_rtl)
     extracted = not options.no_spef
     lines = header(options, limits, extracted, options.corners, options.modes, contract)
     failures = []
@@ -568,23 +567,22 @@ def self_test(options):
         results.append((name, passed, seen))
         print(f"{'PASS' if passed else 'FAIL'} {name}: {seen}", flush=True)
 
+    def expect_refused(name, read, phrase):
+        try:
+            read()
+            expect(name, False, "accepted")
+        except ReadError as error:
+            expect(name, phrase in str(error), str(error))
+
     # missing input
     missing = argparse.Namespace(**vars(options))
     missing.port_netlist = str(out / "absent.v")
-    try:
-        session_inputs(missing, "SS")
-        expect("missing netlist refused", False, "accepted")
-    except ReadError as error:
-        expect("missing netlist refused", "is missing" in str(error), str(error))
+    expect_refused("missing netlist refused", lambda: session_inputs(missing, "SS"), "is missing")
 
     # looser limits
     loose = out / "loose.toml"
     loose.write_text("skew_ps = 101\n")
-    try:
-        read_limits(loose)
-        expect("looser limit refused", False, "accepted")
-    except ReadError as error:
-        expect("looser limit refused", "looser" in str(error), str(error))
+    expect_refused("looser limit refused", lambda: read_limits(loose), "looser")
 
     # baseline, SS functional, as given
     baseline_dir = out / "baseline"
@@ -602,11 +600,8 @@ def self_test(options):
     lines.insert(len(lines) // 2, "sink\tu_port0/stray/CLK\tflop\tclk\t12.0")
     broken.write_text("\n".join(lines) + "\n")
     interfaces = port_interfaces(options.port_rtl)
-    try:
-        parse(broken, baseline_dir / "SS_func.log", 0, interfaces)
-        expect("short record refused", False, "parsed")
-    except ReadError as error:
-        expect("short record refused", "unparsed record" in str(error), str(error))
+    expect_refused("short record refused", lambda: parse(broken, baseline_dir / "SS_func.log", 0, interfaces),
+                   "unparsed record")
 
     # boundary records
     lines = (baseline_dir / "SS_func.tsv").read_text().splitlines()
@@ -616,28 +611,18 @@ def self_test(options):
     else:
         dropped = baseline_dir / "dropped.tsv"
         dropped.write_text("\n".join(lines[:found[-1]] + lines[found[-1] + 1:]) + "\n")
-        try:
-            parse(dropped, baseline_dir / "SS_func.log", 0, interfaces)
-            expect("missing boundary record refused", False, "parsed")
-        except ReadError as error:
-            expect("missing boundary record refused", "boundary records" in str(error), str(error))
+        expect_refused("missing boundary record refused",
+                       lambda: parse(dropped, baseline_dir / "SS_func.log", 0, interfaces), "boundary records")
         astray = baseline_dir / "astray.tsv"
         astray.write_text("\n".join(lines[:found[0]] + [lines[found[0]][:-len("yes")] + "no"] + lines[found[0] + 1:]) + "\n")
-        try:
-            parse(astray, baseline_dir / "SS_func.log", 0, interfaces)
-            expect("boundary path off its pins refused", False, "parsed")
-        except ReadError as error:
-            expect("boundary path off its pins refused", "does not cross" in str(error), str(error))
+        expect_refused("boundary path off its pins refused",
+                       lambda: parse(astray, baseline_dir / "SS_func.log", 0, interfaces), "does not cross")
 
     # pin latency contract
     bare = out / "no_contract.sdc"
     bare.write_text(re.sub(r"^(\s*slow\s+\{[^}]*\b)latency\b", r"\1insertion",
                            Path(options.port_sdc).read_text(), flags=re.MULTILINE))
-    try:
-        read_contract(bare)
-        expect("constraints without the contract refused", False, "read")
-    except ReadError as error:
-        expect("constraints without the contract refused", "pin latency" in str(error), str(error))
+    expect_refused("constraints without the contract refused", lambda: read_contract(bare), "pin latency")
 
     arrivals = {partition: late for partition, (early, late) in sorted(base["entries"].items())}
     shown = ", ".join(f"{partition} {late:.1f}" for partition, late in arrivals.items())

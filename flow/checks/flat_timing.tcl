@@ -143,11 +143,11 @@ record_check hold min
 # Boundary paths
 # A through list of hierarchical pins that the tool dropped would return the design's worst path,
 # so each path is also checked to cross the copy's boundary on a net of those pins.
-proc crosses {path_end partition direction nets} {
+proc crosses {path_end partition direction net_pins} {
   set previous ""
   foreach point [get_property $path_end points] {
     set pin [get_full_name [get_property $point pin]]
-    if {$previous ne "" && [dict exists $nets $previous] && [dict exists $nets $pin]} {
+    if {$previous ne "" && [dict exists $net_pins $previous] && [dict exists $net_pins $pin]} {
       set from_inside [string match $partition/* $previous]
       set to_inside [string match $partition/* $pin]
       if {$direction eq "input" && !$from_inside && $to_inside} {
@@ -168,7 +168,7 @@ foreach partition {u_port0 u_port1 u_port2 u_port3} {
     set pins [get_pins -quiet [lmap pattern $patterns {string cat $partition/ $pattern}]]
     foreach direction {input output} {
       set through {}
-      set nets {}
+      set net_pins {}
       foreach pin $pins {
         if {[get_property $pin direction] ne $direction} {
           continue
@@ -176,7 +176,7 @@ foreach partition {u_port0 u_port1 u_port2 u_port3} {
         lappend through $pin
         set connected [$pin connected_pin_iterator]
         while {[$connected has_next]} {
-          dict set nets [get_full_name [$connected next]] 1
+          dict set net_pins [get_full_name [$connected next]] 1
         }
         $connected finish
       }
@@ -199,7 +199,7 @@ foreach partition {u_port0 u_port1 u_port2 u_port3} {
         set start [get_full_name [get_property $worst startpoint]]
         set end [get_full_name [get_property $worst endpoint]]
         record boundary $partition $interface $direction [llength $through] $name [ps [$worst slack]] \
-          $start $end [crosses $worst $partition $direction $nets]
+          $start $end [crosses $worst $partition $direction $net_pins]
       }
     }
   }
