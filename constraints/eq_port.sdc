@@ -23,22 +23,33 @@ if {[info exists ::env(SIGNOFF_ROLE)]} {
 
 # Boundary hold budget by corner
 # A spine register may be clocked up to 50 ps from this partition's mean at SS and lose 20 ps more
-# to derating of the clock branches outside the partition. At FF, where the tree runs 0.6 times as
-# long, that is 30 and 12 ps. A launching register gives at least 50 ps (SS) or 26 ps (FF) of
-# clock-to-output, and the top's wiring to the spine at least 10 ps (SS) or 6 ps (FF), so inputs
-# may change 10 ps ahead of the mean and outputs must hold 60 ps (SS) or 40 ps (FF) past it.
-# Pin latency contract: the top's tree reaches the partition clock pin 172 ps after the die's clock
-# port at SS and 118 ps at FF, each copy within 10 ps of it. The figures are the middle of what the
-# routed top delivered to its four copies in run T5 (169.1 to 175.6 ps at SS, 114.7 to 122.0 ps at
-# FF); the ratio of the two corners is set by the top's buffers and wires, so no top balance could
-# deliver the earlier 200 and 120 ps together.
+# to derating of the clock branches outside the partition. A launching register gives at least
+# 50 ps of clock-to-output and the top's wiring to the spine at least 10 ps, so at SS inputs may
+# change 10 ps ahead of the mean and outputs must hold 60 ps past it. At FF the tree runs about
+# 0.6 times as long, but flat timing of release run R1 clocked the sequencer's command register
+# 52.2 ps ahead of a north copy's mean, where the earlier budget of 30 ps and 12 ps of derate
+# allowed 42 (Sheki-EQ design review, finding C18). The FF budget takes 45 ps and 12 ps of derate,
+# against 26 ps of clock-to-output and 6 ps of wire, so inputs may change 25 ps ahead of the mean;
+# outputs must hold 40 ps past it.
+# Pin latency contract: the top's tree reaches the partition clock pin 187 ps after the die's clock
+# port at SS and 127 ps at FF, each copy within 10 ps of it. The figures are the middle of what the
+# routed top of release run R1 delivered to its four copies (183.0 to 190.8 ps at SS, 122.5 to
+# 130.9 ps at FF, in flat timing on extracted parasitics). The earlier 172 and 118 ps were the
+# middle of run T5's routed top; the tree has changed since, and the top's balance step judges the
+# pins on placement estimates, which read them 19 to 27 ps early (findings C16 and C17). The
+# budgets count from the partition's own registers, so the figure moves every arrival alike and
+# no slack inside the partition.
 set boundary {
-  slow {latency 172 input_min -10 output_min -60}
-  fast {latency 118 input_min -10 output_min -40}
+  slow {latency 187 input_min -10 output_min -60}
+  fast {latency 127 input_min -25 output_min -40}
 }
 dict set boundary typical [dict get $boundary slow]
 if {$sdc_role eq "all"} {
-  # With both corners in one session, each figure takes the corner that is harder for hold.
+  # The flow's sessions with both corners take the SS figures, which its hold margin covers. The
+  # FF input figure is harder, and it is judged where one corner is loaded: in the partition's
+  # routed ECO and in sign-off. Partition-alone STA at FF of release run R1's netlist with these
+  # figures read +5.1 ps on sp_cmd_* and +14.1 ps on rst_n (+20.1 and +29.1 ps with the earlier
+  # 10 ps).
   dict set boundary all [dict get $boundary slow]
 }
 if {![dict exists $boundary $sdc_role]} {

@@ -44,6 +44,7 @@ $(1)_ECO_HOLD_MARGIN ?= $(ECO_HOLD_MARGIN)
 $(1)_ECO_SLEW_MARGIN ?= $(ECO_SLEW_MARGIN)
 $(1)_ECO_SLEW_FIX_MARGIN ?= $(ECO_SLEW_FIX_MARGIN)
 $(1)_ECO_PORT_SKEW ?= $(ECO_PORT_SKEW)
+$(1)_ECO_PLAIN_PORTS ?=
 $(1)_ECO_VARS ?=
 $(1)_ECO_INPUTS ?=
 $(1)_ECO_RUN = $$($(1)_ORFS) $$($(1)_ECO_VARS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl \
@@ -52,7 +53,7 @@ $(1)_ECO_RUN = $$($(1)_ORFS) $$($(1)_ECO_VARS) FLOW_VARIANT=eco run RUN_SCRIPT=$
 	ECO_REFUSED_FILE=$$($(1)_ECO_RESULTS)/eco_refused.txt \
 	ECO_RESIZE_FILE=$$(if $$(filter 1,$$($(1)_ECO_RESIZE)),$$($(1)_ECO_RESULTS)/eco_resizes.txt) \
 	ECO_HOLD_SHARED=$$($(1)_ECO_HOLD_SHARED) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$$($(1)_ECO_SLEW_MARGIN) ECO_SLEW_FIX_MARGIN=$$($(1)_ECO_SLEW_FIX_MARGIN) \
-	ECO_PORT_SKEW=$$($(1)_ECO_PORT_SKEW) ECO_PORT_SKEW_MARGIN=$(ECO_PORT_SKEW_MARGIN) ECO_RECLOCK_REACH=$(ECO_RECLOCK_REACH) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) \
+	ECO_PORT_SKEW=$$($(1)_ECO_PORT_SKEW) "ECO_PLAIN_PORTS=$$($(1)_ECO_PLAIN_PORTS)" ECO_PORT_SKEW_MARGIN=$(ECO_PORT_SKEW_MARGIN) ECO_RECLOCK_REACH=$(ECO_RECLOCK_REACH) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) \
 	ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLOW_RATIO=$(ECO_SLOW_RATIO) \
 	"ECO_DELAY_CELLS=$(ECO_DELAY_CELLS)" ECO_ROOM_WINDOW=$(ECO_ROOM_WINDOW) ECO_ROOM_DENSITY=$(ECO_ROOM_DENSITY) \
 	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS)
@@ -145,4 +146,8 @@ sheki_eq_ECO_HOLD_SHARED = 0
 sheki_eq_ECO_SLEW_FIX_MARGIN = 50
 # Run E4 left one register on a port path 54.5 ps after the mean at SS (u_spine.meta_delay[140]).
 sheki_eq_ECO_PORT_SKEW = 50
+# The scan inputs' port buffers that drive partition pins become BUFx4 (eco.tcl, resize step): in
+# an STA trial on run R1's netlists the 15 HB cells there, as BUFx4, took flat setup at SS from
+# -43.6 ps to +0.4 ps and left hold as it was.
+sheki_eq_ECO_PLAIN_PORTS = scan_in[*]
 $(eval $(call level_eco,sheki_eq))

@@ -189,6 +189,58 @@ if {$step eq "check"} {
 # hardened blocks have no twin here. Rounds repeat while swaps remain and endpoints stay below.
 if {$step eq "resize"} {
   set resizes {}
+  # Port buffers into the partitions
+  # A partition's constraints drive each input from a BUFx4, and its timing view gives an input
+  # one setup time whatever its slew, so neither level sees a slow edge at a partition pin. Run
+  # R1's top drove scan inputs of its partitions through HB3 delay cells as port buffers, with a
+  # 303 ps slew at the pin, and flat timing missed setup by 43.6 ps behind them (design review,
+  # finding C20). The input buffer of each port named in ECO_PLAIN_PORTS that is a delay cell and
+  # drives a pin of a hardened block becomes the BUFx4 of its threshold voltage. The hold step
+  # times the result at FF and puts a delay cell in front of a pin that then misses.
+  if {[info exists ::env(ECO_PLAIN_PORTS)] && $::env(ECO_PLAIN_PORTS) ne ""} {
+    set ports [get_ports -quiet $::env(ECO_PLAIN_PORTS)]
+    if {![llength $ports]} {
+      error "ECO: ECO_PLAIN_PORTS ($::env(ECO_PLAIN_PORTS)) names no port"
+    }
+    set plain 0
+    foreach port $ports {
+      set bterm [$block findBTerm [get_full_name $port]]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "ECO: port [get_full_name $port] has no net"
+      }
+      foreach load [[$bterm getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        set before [[$inst getMaster] getName]
+        if {![regexp {^HB\dxp67_ASAP7_75t_(R|L|SL)$} $before -> vt]} {
+          continue
+        }
+        set block_pins 0
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+          }
+          foreach pin [[$iterm getNet] getITerms] {
+            if {[$pin isInputSignal] && [[[$pin getInst] getMaster] isBlock]} {
+              incr block_pins
+            }
+          }
+        }
+        if {!$block_pins} {
+          continue
+        }
+        set cell [get_cells [string map {\\ {}} [$inst getName]]]
+        set after BUFx4_ASAP7_75t_$vt
+        replace_cell $cell $after
+        lappend resizes [list swap [get_full_name $cell] $before $after port]
+        puts "ECO: port buffer [get_full_name $cell] of [get_full_name $port] $before -> $after, $block_pins partition pins"
+        incr plain
+      }
+    }
+    puts "ECO: $plain port buffers of [llength $ports] ports made plain buffers"
+  }
   # A net is repaired when a load is over the limit less ECO_SLEW_MARGIN; the driver that grows
   # is then sized to clear the limit less ECO_SLEW_FIX_MARGIN where a size does, since the grown
   # cell and its net are placed and routed anew.
