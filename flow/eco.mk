@@ -20,6 +20,14 @@ ECO_SLEW_FIX_MARGIN ?= 15
 ECO_PORT_SKEW ?= 0
 ECO_PORT_SKEW_MARGIN ?= 15
 ECO_RECLOCK_REACH ?= 20
+# Sink window (eco.tcl, resize step): how far inside the window a leaf net that takes a moved
+# register must arrive, how many moved registers a leaf net takes at most, and how far away it may
+# lie. With 20 um and 3, 20 of the 50 spine registers outside the window found no leaf net in a
+# trial on run T13's routed top, most of them on one early leaf net
+ECO_SINK_WINDOW_MARGIN ?= 5
+ECO_SINK_WINDOW_LOADS ?= 4
+ECO_SINK_REACH ?= 30
+ECO_SINK_CLOCK ?= clk
 # Buffer that takes over the far loads of a net that the largest driver does not clear
 ECO_SPLIT_BUFFER ?= BUFx12f_ASAP7_75t_L
 ECO_DELAY_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
@@ -45,6 +53,7 @@ $(1)_ECO_SLEW_MARGIN ?= $(ECO_SLEW_MARGIN)
 $(1)_ECO_SLEW_FIX_MARGIN ?= $(ECO_SLEW_FIX_MARGIN)
 $(1)_ECO_PORT_SKEW ?= $(ECO_PORT_SKEW)
 $(1)_ECO_PLAIN_PORTS ?=
+$(1)_ECO_SINK_WINDOW ?=
 $(1)_ECO_VARS ?=
 $(1)_ECO_INPUTS ?=
 $(1)_ECO_RUN = $$($(1)_ORFS) $$($(1)_ECO_VARS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl \
@@ -53,7 +62,8 @@ $(1)_ECO_RUN = $$($(1)_ORFS) $$($(1)_ECO_VARS) FLOW_VARIANT=eco run RUN_SCRIPT=$
 	ECO_REFUSED_FILE=$$($(1)_ECO_RESULTS)/eco_refused.txt \
 	ECO_RESIZE_FILE=$$(if $$(filter 1,$$($(1)_ECO_RESIZE)),$$($(1)_ECO_RESULTS)/eco_resizes.txt) \
 	ECO_HOLD_SHARED=$$($(1)_ECO_HOLD_SHARED) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$$($(1)_ECO_SLEW_MARGIN) ECO_SLEW_FIX_MARGIN=$$($(1)_ECO_SLEW_FIX_MARGIN) \
-	ECO_PORT_SKEW=$$($(1)_ECO_PORT_SKEW) "ECO_PLAIN_PORTS=$$($(1)_ECO_PLAIN_PORTS)" ECO_PORT_SKEW_MARGIN=$(ECO_PORT_SKEW_MARGIN) ECO_RECLOCK_REACH=$(ECO_RECLOCK_REACH) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) \
+	ECO_PORT_SKEW=$$($(1)_ECO_PORT_SKEW) "ECO_PLAIN_PORTS=$$($(1)_ECO_PLAIN_PORTS)" \
+	"ECO_SINK_WINDOW=$$($(1)_ECO_SINK_WINDOW)" ECO_SINK_WINDOW_MARGIN=$(ECO_SINK_WINDOW_MARGIN) ECO_SINK_WINDOW_LOADS=$(ECO_SINK_WINDOW_LOADS) ECO_SINK_REACH=$(ECO_SINK_REACH) ECO_SINK_CLOCK=$(ECO_SINK_CLOCK) ECO_PORT_SKEW_MARGIN=$(ECO_PORT_SKEW_MARGIN) ECO_RECLOCK_REACH=$(ECO_RECLOCK_REACH) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) \
 	ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLOW_RATIO=$(ECO_SLOW_RATIO) \
 	"ECO_DELAY_CELLS=$(ECO_DELAY_CELLS)" ECO_ROOM_WINDOW=$(ECO_ROOM_WINDOW) ECO_ROOM_DENSITY=$(ECO_ROOM_DENSITY) \
 	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS)
@@ -116,6 +126,9 @@ eq_port_ECO_HOLD_SHARED = 0
 # (config.mk), and its ECO cells at the stream inputs crowd the intake, whose incremental route
 # did not finish in runs E1 and E2.
 eq_port_ECO_HOLD_MARGIN = 0
+# The plan's window for the partition's sinks, 0.278 +/- 0.040 ns from the clock pin, about the
+# median that flat timing of run R1 read (276.4 ps after the pin): 38 ps before it and 41 ps after.
+eq_port_ECO_SINK_WINDOW = -38 41
 $(eval $(call level_eco,eq_port))
 
 # The partition's views from its ECO result, one corner a session, as eq_port-abstract writes them
@@ -150,4 +163,10 @@ sheki_eq_ECO_PORT_SKEW = 50
 # an STA trial on run R1's netlists the 15 HB cells there, as BUFx4, took flat setup at SS from
 # -43.6 ps to +0.4 ps and left hold as it was.
 sheki_eq_ECO_PLAIN_PORTS = scan_in[*]
+# The spine's registers at SS about their median: flat timing of run R1 put the partitions' flops
+# at 430.8 to 508.6 ps once each copy's early register is on a leaf, and the spine's median at
+# 455.7 ps. A window of 424 to 520 ps holds the partitions with 6.8 and 11.4 ps to spare and keeps
+# flat skew 4 ps inside the specification's 100 ps; of R1's 5,960 spine registers of clk, 55 lay
+# outside it.
+sheki_eq_ECO_SINK_WINDOW = -32 64
 $(eval $(call level_eco,sheki_eq))

@@ -379,6 +379,35 @@ if {$step eq "resize"} {
   set left [slew_violators]
   puts "ECO: [dict size $left] pins over $slew_target ps at SS after the slew rounds"
 
+  # Clock pins and branches, for the moves of registers between leaf nets below
+  proc clock_pin_of {inst} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "POWER" && [[$iterm getMTerm] getSigType] ne "GROUND"
+          && [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        return $iterm
+      }
+    }
+    return ""
+  }
+  # The timer's pin of a database pin: the database escapes bus brackets in names, the timer not
+  proc iterm_pin {iterm} {
+    return [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+  }
+  # The clock gate or root that a clock net hangs from, through buffers
+  proc clock_branch {net} {
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return [$net getName]
+      }
+      set inst [$driver getInst]
+      if {![string match *BUF* [[$inst getMaster] getName]]} {
+        return [$inst getName]
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    return ""
+  }
   # Port registers
   # Sign-off holds the clock arrival of each register on a port path within ECO_PORT_SKEW ps of
   # their mean, at every corner. A register further off than that less ECO_PORT_SKEW_MARGIN moves
@@ -387,34 +416,6 @@ if {$step eq "resize"} {
   if {$::env(ECO_PORT_SKEW) > 0} {
     set limit [expr {$::env(ECO_PORT_SKEW) - $::env(ECO_PORT_SKEW_MARGIN)}]
     set reach [$block micronsToDbu $::env(ECO_RECLOCK_REACH)]
-    proc clock_pin_of {inst} {
-      foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "POWER" && [[$iterm getMTerm] getSigType] ne "GROUND"
-            && [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-          return $iterm
-        }
-      }
-      return ""
-    }
-    # The timer's pin of a database pin: the database escapes bus brackets in names, the timer not
-    proc iterm_pin {iterm} {
-      return [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
-    }
-    # The clock gate or root that a clock net hangs from, through buffers
-    proc clock_branch {net} {
-      while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-          return [$net getName]
-        }
-        set inst [$driver getInst]
-        if {![string match *BUF* [[$inst getMaster] getName]]} {
-          return [$inst getName]
-        }
-        set net [[$inst findITerm A] getNet]
-      }
-      return ""
-    }
     # The registers at the ends of timed paths from the inputs and to the outputs
     set port_pins {}
     foreach path [find_timing_paths -path_delay max -from [all_inputs -no_clocks] \
@@ -509,6 +510,201 @@ if {$step eq "resize"} {
                 [$own getName] $arrival [$net getName] $other_arrival $mean]
       }
     }
+  }
+
+  # Sink window
+  # The specification bounds the skew of every core sink of both levels, flat, at 100 ps. Run R1's
+  # flat timing read 115.5 ps at SS, from a few sinks at each end: in the partition one register
+  # hung on a trunk net 20 ps ahead of every other flop, and in the spine 98 registers came before
+  # 425.6 ps and 20 after 520 ps (design review, finding C19). ECO_SINK_WINDOW ("LO HI", ps at SS)
+  # is the window for the registers of ECO_SINK_CLOCK about their median arrival. It is relative,
+  # since a partition alone is timed with the BUFx4 of its SDC at its clock pin, which makes every
+  # arrival there about 36 ps later than under the top's tree. A register outside it moves its
+  # clock pin to the nearest leaf net of its own branch, within ECO_SINK_REACH um (Manhattan, from
+  # the leaf's first register), whose registers arrive inside the window less
+  # ECO_SINK_WINDOW_MARGIN at each end; a leaf net takes at most ECO_SINK_WINDOW_LOADS moved
+  # registers, so that its own arrival stays. Memories and clock gates stay where they are. The
+  # hold and verify steps time the moves, and the check step and flat timing judge them.
+  if {[info exists ::env(ECO_SINK_WINDOW)] && $::env(ECO_SINK_WINDOW) ne ""} {
+    lassign $::env(ECO_SINK_WINDOW) low high
+    set margin $::env(ECO_SINK_WINDOW_MARGIN)
+    if {![string is double -strict $low] || ![string is double -strict $high] || $high - $low <= 2 * $margin} {
+      error "ECO: ECO_SINK_WINDOW is not a window: $::env(ECO_SINK_WINDOW)"
+    }
+    set clock_name $::env(ECO_SINK_CLOCK)
+    # A clock gate is a clock cell, not a sink: it drives a clock net.
+    proc clock_cell {inst} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          return 1
+        }
+      }
+      return 0
+    }
+    set reach [$block micronsToDbu $::env(ECO_SINK_REACH)]
+    # Leaf nets: clock nets driven by a buffer with a register among their loads, with the arrival
+    # of their first register, its place and their branch; and the registers, with their arrivals
+    proc window_sinks {clock_name} {
+      set block [ord::get_db_block]
+      set leaves {}
+      set registers {}
+      foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match *BUF* [[[$driver getInst] getMaster] getName]]} {
+          continue
+        }
+        set first ""
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]
+              || [clock_cell $inst]} {
+            continue
+          }
+          set pin [iterm_pin $iterm]
+          set clocks [get_property $pin clocks]
+          set arrival [get_property $pin arrival_max_rise]
+          if {[llength $clocks] != 1 || [get_name $clocks] ne $clock_name || ![string is double -strict $arrival]} {
+            continue
+          }
+          lappend registers [list $inst $iterm $arrival]
+          if {$first eq ""} {
+            set box [$inst getBBox]
+            set first [list $arrival [$box xMin] [$box yMin]]
+          }
+        }
+        if {$first ne ""} {
+          dict set leaves [$net getName] [concat $first [list [clock_branch $net] 0]]
+        }
+      }
+      return [list $leaves $registers]
+    }
+    lassign [window_sinks $clock_name] leaves registers
+    set arrivals [lsort -real [lmap register $registers {lindex $register 2}]]
+    if {![llength $arrivals]} {
+      error "ECO: no register of $clock_name on a buffered clock net"
+    }
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set low [expr {$median + $low}]
+    set high [expr {$median + $high}]
+    puts [format "ECO: %d registers of %s at %.1f to %.1f ps at SS, median %.1f ps, window %.1f to %.1f ps" \
+            [llength $registers] $clock_name [lindex $arrivals 0] [lindex $arrivals end] $median $low $high]
+
+    # Early leaf nets
+    # A leaf net with a register before the window takes a smaller driver of its kind: the largest
+    # that brings its registers inside the window less the margin, or else the smallest that keeps
+    # its latest register inside the window less the margin and the slew at its registers' clock
+    # pins within the largest that any register of the clock had before.
+    set slew_cap 0.0
+    set leaf_registers {}
+    foreach register $registers {
+      set iterm [lindex $register 1]
+      set slew_cap [expr {max($slew_cap, [get_property [iterm_pin $iterm] slew_max_rise])}]
+      dict lappend leaf_registers [[$iterm getNet] getName] $iterm
+    }
+    proc smaller_masters {master} {
+      if {![regexp {^([A-Z0-9]+)x(\d+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> kind size fast suffix]} {
+        return {}
+      }
+      set smaller {}
+      foreach cell [get_lib_cells -quiet */${kind}x*_$suffix] {
+        set name [get_name $cell]
+        if {[regexp "^${kind}x(\\d+)(f?)_${suffix}\$" $name -> other] && $other < $size} {
+          lappend smaller [list [get_property $cell area] $name]
+        }
+      }
+      return [lmap item [lsort -real -decreasing -index 0 -unique $smaller] {lindex $item 1}]
+    }
+    proc leaf_timing {iterms} {
+      set arrivals [lmap iterm $iterms {get_property [iterm_pin $iterm] arrival_max_rise}]
+      set slews [lmap iterm $iterms {get_property [iterm_pin $iterm] slew_max_rise}]
+      return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::max {*}$slews]]
+    }
+    set slowed 0
+    dict for {name iterms} $leaf_registers {
+      lassign [leaf_timing $iterms] first last slew
+      if {$first >= $low} {
+        continue
+      }
+      # A net that also drives clock buffers is a trunk: its registers move instead.
+      set trunk 0
+      foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isInputSignal] && [clock_cell [$iterm getInst]]} {
+          set trunk 1
+        }
+      }
+      if {$trunk} {
+        continue
+      }
+      set driver [[[$block findNet $name] getFirstOutput] getInst]
+      set cell [get_cells [string map {\\ {}} [$driver getName]]]
+      set before [get_property $cell ref_name]
+      set chosen ""
+      foreach master [smaller_masters $before] {
+        replace_cell $cell $master
+        lassign [leaf_timing $iterms] first last slew
+        if {$last > $high - $margin || $slew > $slew_cap} {
+          break
+        }
+        set chosen [list $master $first $last $slew]
+        if {$first >= $low + $margin} {
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        replace_cell $cell $before
+        puts [format "ECO: leaf net %s (%s) has no smaller driver that keeps it inside" $name $before]
+        continue
+      }
+      lassign $chosen master first last slew
+      replace_cell $cell $master
+      lappend resizes [list swap [get_full_name $cell] $before $master window]
+      incr slowed
+      puts [format "ECO: leaf net %s: %s -> %s, %d registers at %.1f to %.1f ps, slew %.1f ps (at most %.1f)" \
+              $name $before $master [llength $iterms] $first $last $slew $slew_cap]
+    }
+    if {$slowed} {
+      lassign [window_sinks $clock_name] leaves registers
+    }
+    set outside 0
+    set moved 0
+    foreach register [lsort -real -index 2 $registers] {
+      lassign $register inst iterm arrival
+      if {$arrival >= $low && $arrival <= $high} {
+        continue
+      }
+      incr outside
+      set own [$iterm getNet]
+      set branch [clock_branch $own]
+      set box [$inst getBBox]
+      set best ""
+      dict for {name leaf} $leaves {
+        lassign $leaf leaf_arrival x y leaf_branch taken
+        if {$name eq [$own getName] || $leaf_branch ne $branch || $taken >= $::env(ECO_SINK_WINDOW_LOADS)
+            || $leaf_arrival < $low + $margin || $leaf_arrival > $high - $margin} {
+          continue
+        }
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 1])} {
+          set best [list $name $distance $leaf_arrival]
+        }
+      }
+      if {$best eq ""} {
+        puts [format "ECO: %s at %.1f ps has no leaf net inside the window within reach" [$inst getName] $arrival]
+        continue
+      }
+      lassign $best name distance leaf_arrival
+      set line [list reclock [$inst getName] [[$iterm getMTerm] getName] [$own getName] $name]
+      apply_resize $line
+      lappend resizes $line
+      dict set leaves $name [lreplace [dict get $leaves $name] 4 4 [expr {[lindex [dict get $leaves $name] 4] + 1}]]
+      incr moved
+      puts [format "ECO: %s moves from %s (%.1f ps) to %s (%.1f ps), %.1f um away" [$inst getName] \
+              [$own getName] $arrival $name $leaf_arrival [$block dbuToMicrons $distance]]
+    }
+    puts "ECO: $outside registers outside the window, $moved moved"
   }
 
   proc vt_twin {master} {
@@ -902,7 +1098,8 @@ if {[llength $new_cells] || [llength $::reclocked_nets]} {
   }
   check_placement -verbose
 
-  # Nets to reroute: those of the new and grown cells, and the clock nets that gained or lost a pin
+  # Nets to reroute: those of the new and grown cells, clock nets of a resized clock buffer too,
+  # and the clock nets that gained or lost a pin
   set reroute {}
   foreach name $::reclocked_nets {
     dict set reroute $name [$block findNet $name]
@@ -910,7 +1107,7 @@ if {[llength $new_cells] || [llength $::reclocked_nets]} {
   foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
         dict set reroute [$net getName] $net
       }
     }
