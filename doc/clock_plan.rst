@@ -34,6 +34,17 @@ The routed ECO of the top moves the clock pin of a port register whose arrival l
 sign-off holds those registers within 50 ps of their mean (``flow/eco.mk``). In the release run it
 moved two (``u_spine.meta_delay[140]`` and ``[83]``).
 
+The routed ECO of each level then holds its registers of ``clk`` inside a window about their median
+arrival at SS (the sink window, ``flow/common/eco.tcl``): a leaf net whose registers come before
+the window takes a smaller driver of its kind, within the largest clock slew that any register of
+the clock already had, and a register still outside moves to the nearest leaf net of its branch,
+within 30 um, that arrives at least 5 ps inside the window, at most four to a leaf net. The
+partition's window is the plan's 0.278 +/- 0.040 ns from the pin, placed about the median that
+flat timing read (38 ps before it to 41 ps after); the top's is 32 ps before the spine's median
+to 64 ps after, the 96 ps that holds the partitions' flops of release run R1 (finding C19 of the
+design review). Memories and clock gates stay where they are, and the window is judged at SS
+only; flat timing judges both corners.
+
 Fabric clock
 ------------
 
@@ -44,7 +55,8 @@ delays and no hold check.
 Targets and measurements
 ------------------------
 
-The partition's SDC takes its pin latency as source latency: 172 ps at SS and 118 ps at FF, and
+The partition's SDC takes its pin latency as source latency: 187 ps at SS and 127 ps at FF, the
+middle of what release run R1's routed top delivered (section "Clock plan" of the plan), and
 every copy's pin must be reached within 10 ps of that. The plan's other targets at SS are
 0.278 +/- 0.040 ns from the pin to the partition's sinks, and 0.45 +/- 0.05 ns flat at every flop
 and SRAM clock pin, at most 0.595 ns, with a flat skew of at most 0.100 ns. The pin and sink

@@ -471,7 +471,7 @@ channels of 5.184 um on the west and east for the top's port buffers. The plan's
 40 um could not hold the spine's logic. It synthesizes to about 40,800 cells and 5,600 um2, which
 filled 83% of the 40 um spine's rows after global placement, and 802 cells could not be legalized
 (run T1). At 55.296 um the rows are about 58% full. The notch at the spine's north end is left to a
-neighbour's macro column of 40 um. Our keep-out there spans the whole spine width and 45.36 um in
+neighbour's macro column of 40 um. The keep-out there spans the whole spine width and 45.36 um in
 depth, so it covers the neighbour's column with margin. Nothing of ours enters it, on any layer:
 cells, signal wires and power alike. Top pins ``rx0_*`` and ``rx1_*`` are on the west edge
 beside their partitions, ``rx2_*`` and ``rx3_*`` on the east edge, and everything else on the south
@@ -493,7 +493,7 @@ near the pin, so most of every path is shared and OCV on the uncommon part stays
 ============================================= ===========================================
 Point                                         Target at SS
 ============================================= ===========================================
-partition clock pin                           0.172 ns (0.118 ns at FF), each copy within 0.010 ns
+partition clock pin                           0.187 ns (0.127 ns at FF), each copy within 0.010 ns
 partition sinks, from the partition pin       0.278 +/- 0.040 ns
 every flop and SRAM clock pin, flat           0.45 +/- 0.05 ns, at most 0.595 ns
 skew, flat                                    at most 0.100 ns
@@ -510,14 +510,20 @@ the hold-buffer budget. The partition SDC sets the pin latency as source latency
 clock plan page records target and measured latency per partition pin.
 
 The pin latency is a contract between the levels: every partition is closed with it, and the top's
-tree must deliver it to all four copies within 10 ps at both corners. We first planned 0.20 ns at
-SS and 0.12 ns at FF. The first routed top delivered 169 to 176 ps at SS and 115 to 122 ps at FF,
-since its trunk and branches came out shorter than planned. Adding delay at the top cannot meet
-the old pair, because a delay buffer adds about 0.65 ps at FF for each ps at SS, and 30 ps more at
-SS would have put FF near 140 ps. We therefore re-derived the contract from the routed top as
-172 ps at SS and 118 ps at FF, the middle of what it delivered, and re-closed the partition with
-it. ``hclk`` has its own small
-tree in the spine's south end.
+tree must deliver it to all four copies within 10 ps at both corners. The first plan was 0.20 ns
+at SS and 0.12 ns at FF. The first routed top (run T5) delivered 169 to 176 ps at SS and 115 to
+122 ps at FF, since its trunk and branches came out shorter than planned. Adding delay at the top
+cannot meet the old pair, because a delay buffer adds about 0.65 ps at FF for each ps at SS, and
+30 ps more at SS would have put FF near 140 ps. The contract was therefore re-derived from that
+top as 172 ps at SS and 118 ps at FF, the middle of what it delivered. The top's tree changed in
+the later runs, and release run R1's routed top delivered 183.0 to 190.8 ps at SS and 122.5 to
+130.9 ps at FF (flat timing on extracted parasitics). The top's balance step judges the pins on
+placement estimates, which read them 19 to 27 ps early, so it cannot steer them to a figure
+(Sheki-EQ design review, findings C16 and C17). The contract is now the middle of R1's pins,
+187 ps at SS and 127 ps at FF, and the partition is closed again with it. The partition's budgets
+count from its own registers, so the figure moves every arrival inside the partition alike and
+changes no slack there; what it fixes is where the spine's registers sit against each copy
+(section "Budgets"). ``hclk`` has its own small tree in the spine's south end.
 
 Power
 -----
@@ -549,7 +555,7 @@ AHB-Lite        1.0 ns          1.0 ns
 =============== =============== ================
 
 Partition budgets hold for all four placements. They count from the mean clock arrival at the
-partition's registers, and the partition's SDC gives the top's tree 172 ps at SS and 118 ps at FF
+partition's registers, and the partition's SDC gives the top's tree 187 ps at SS and 127 ps at FF
 to its clock pin as source latency (section "Clock plan"). The minimum delays are the SDC's. For
 an input it is how early the signal may change against the mean, and for an output the negative
 of how long it must hold past it:
@@ -560,9 +566,9 @@ Interface       Ports                        ``func``       ``shift``       Mini
 =============== ============================ ============== =============== ====================
 ``rx_*``        ``rx_*_tvalid``, ``tdata``,  0.50 / 0.60 ns 4.0 / 4.0 ns    0; 0
                 ``tlast`` in, ``tready`` out
-``sp_*``        ``sp_cmd_*`` in, the rest    0.45 / 0.45 ns 4.0 / 4.0 ns    -10 / -10 ps;
+``sp_*``        ``sp_cmd_*`` in, the rest    0.45 / 0.45 ns 4.0 / 4.0 ns    -10 / -25 ps;
                 out                                                         -60 / -40 ps
-reset           ``rst_n``                    0.45 ns        4.0 ns          -10 / -10 ps
+reset           ``rst_n``                    0.45 ns        4.0 ns          -10 / -25 ps
 reset           ``rst_pin_n`` to ``tready``  0.80 ns        4.2 ns          no hold check
 scan            ``scan_in`` in,              0.45 / 0.45 ns 4.0 / 4.0 ns    0; 0
                 ``scan_out`` out
@@ -576,9 +582,13 @@ a spine output. ``rst_pin_n`` is the chip's raw reset, which pulls both ``tready
 through one gate, so it gets the output budget plus 0.20 ns and no hold check. The shift budgets
 are 40% of the 10 ns shift period. The minimum delays follow the spread of the spine's registers
 about each copy's mean. A spine register may be clocked 50 ps from the mean at SS and lose 20 ps
-to derating outside the partition (30 and 12 ps at FF), and a launch gives at least 50 ps (SS) or
-26 ps (FF) of clock-to-output and 10 or 6 ps of wire. Inputs may therefore change 10 ps ahead of
-the mean, and outputs must hold 60 ps (SS) or 40 ps (FF) past it. Minimum delays depend on the
+to derating outside the partition (45 and 12 ps at FF), and a launch gives at least 50 ps (SS) or
+26 ps (FF) of clock-to-output and 10 or 6 ps of wire. Inputs may therefore change 10 ps (SS) or
+25 ps (FF) ahead of the mean, and outputs must hold 60 ps (SS) or 40 ps (FF) past it. The FF
+figure was 30 ps until flat timing of release run R1 clocked the sequencer's command register
+52.2 ps ahead of a north copy's mean (Sheki-EQ design review, finding C18). The flow's sessions
+with both corners loaded use the SS figures, and the FF input figure is judged by the partition's
+routed ECO and by sign-off, which load one corner each. Minimum delays depend on the
 corner within the one SDC, since SS and FF have different skew and OCV, and the hold margin is
 shared between the partition and the top's wiring (finding R7). Timing closes at SS for setup and
 at SS and FF for hold with 5% OCV, and then flat on extracted parasitics across both levels.

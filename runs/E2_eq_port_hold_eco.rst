@@ -10,7 +10,7 @@ Cause of run E1's surplus
 -------------------------
 
 Run E1 timed hold with both corners loaded, where the constraints pick the input budgets'
-reference register for both corners at once. We now time every step with one corner loaded and
+reference register for both corners at once. Every step is now timed with one corner loaded and
 the level's constraints in functional mode, as sign-off does. On the database that sign-off read,
 that session gives exactly sign-off's figures (-9.191 ps hold at FF, +21.707 ps setup at SS) and
 32 endpoints below the 5 ps margin, not E1's 49. They come from five inputs:

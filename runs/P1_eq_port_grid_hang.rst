@@ -14,7 +14,7 @@ grid step. The step printed its last line and then ran for 40 minutes on one cor
 
 The same grid script, loaded into a session of its own on the floorplan database and followed by
 one ``pdngen``, finished in under a second. The flow's own step sources the hook and then calls
-``pdngen`` itself, and our hook ended with a ``pdngen`` of its own, so the grid was built twice,
+``pdngen`` itself, and the project's hook ended with a ``pdngen`` of its own, so the grid was built twice,
 and the second build on top of the first never ended. The fix was to end the hook after the grid
 definitions and leave the build to the flow step. Run P2 then built the grid in 13 seconds.
 

@@ -37,7 +37,7 @@ counts followed T13's at every iteration down to 0, and the routed netlist and t
 equal those of T13 and E5. The ECO made E5's edits (two drivers grown, the clock pins of
 ``u_spine.meta_delay[140]`` and ``[83]`` moved, 171 SLVT swaps, three delay cells) and its second
 route attempt left no marker. The
-databases from global routing on differ in their bytes, which we did not trace further, but their
+databases from global routing on differ in their bytes, which were not traced further, but their
 netlists and every sign-off figure are the same.
 
 Sign-off
@@ -129,7 +129,7 @@ slew, and the partition's own hold cell at the pin then takes 246 ps. The partit
 gives its scan inputs one setup value that no input slew changes, so the top's sign-off reads
 +52.1 ps on the path that flat timing reads at -43.6 ps (Sheki-EQ design review, finding C20).
 
-We tried the fix in flat timing on R1's netlists and parasitics, without a new layout: the
+The fix was tried in flat timing on R1's netlists and parasitics, without a new layout: the
 15 HB port buffers on ``scan_in`` took ``BUFx4`` cells of the same threshold flavour by
 ``replace_cell``, with wires as extracted.
 

@@ -309,3 +309,23 @@ routing overflow and DRC the router's violation count; both stay "not run" until
      - 0
      - 0 (sign-off DRC clean, LVS clean)
      - 6,572 um2 cells
+   * - E6
+     - ``sheki_eq``
+     - routed ECO of T13 with the 15 scan-input port buffers as BUFx4; routed with 0 markers, then stopped in its fill step (its script was edited while it ran)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router markers (second attempt)
+     - not written
+   * - E7
+     - ``sheki_eq``
+     - routed ECO of T13 with the port buffers and the sink window (4 leaf drivers downsized, 39 registers moved, 8 delay cells), on E3's partition; flat timing on the flow's extraction
+     - +1.9 (ECO check); -0.3 (flat, one rx input)
+     - -0.3 (flat)
+     - +24.2 (ECO check)
+     - +5.3 (ECO check); +2.7 (flat)
+     - 0
+     - 0 router markers (second attempt)
+     - flat skew 109.9 ps SS, 97.6 ps FF
