@@ -133,7 +133,9 @@ core skew                            115.5 ps             106.3 ps
 ==================================== ==================== ====================
 
 The core skew is over the specification's 100 ps, and the partition pins lie outside the
-contract's 172 +/- 10 ps at SS (section "Open items").
+contract's 172 +/- 10 ps at SS (section "Open items"). Since release 1.0 the partition's SDC
+holds the contract re-derived from these pins, 187 ps at SS and 127 ps at FF, within which they
+all lie.
 
 ``hclk`` is asynchronous to ``clk``. It needs no phase or frequency relation to ``clk``, and the two
 trees need no balance. The domains meet only at the crossings listed in ``signoff/sheki_eq.toml``:
@@ -254,7 +256,8 @@ core skew, flat                  115.5 ps at SS and 106.3 ps at FF against 100 p
                                  spine's free register tree spans 108.8 ps, each partition
                                  copy 86.5 ps.
 partition pin latency            183.0 to 190.8 ps at SS and 122.5 to 130.9 ps at FF,         R1
-                                 against 172 and 118 ps +/- 10 ps
+                                 against 172 and 118 ps +/- 10 ps (187 and 127 ps since
+                                 1.0)
 partition utilization            52.57% against 52%                                           R1
 cell count                       189,378 against the estimate of about 116,000                R1
 mutants                          the top's draw catches 30 of 30 and 19 of 20, the            R1

@@ -1,5 +1,5 @@
 E6 and E7: the top's routed ECO with plain scan port buffers and a sink window
-=============================================================================
+==============================================================================
 
 Both runs are the top's routed ECO (``make sheki_eq-eco``) on run T13's routed database, on the
 main build folder, with the partition's ECO E3 and its views left in place (make's ``-o`` for the

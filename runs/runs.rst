@@ -329,3 +329,23 @@ routing overflow and DRC the router's violation count; both stay "not run" until
      - 0
      - 0 router markers (second attempt)
      - flat skew 109.9 ps SS, 97.6 ps FF
+   * - R2
+     - ``eq_port``
+     - ``make signoff`` from a clean clone on the contract of 187/127 ps and the FF input budget of 25 ps, through its ECO (1 delay cell, sink window moved nothing); SIGNOFF PASS
+     - +17.9 (sign-off)
+     - 0 (sign-off)
+     - +40.8 (ECO check)
+     - +5.6 (sign-off)
+     - 0
+     - 0 (sign-off DRC clean, LVS clean)
+     - 4,656.7 um2 cells, 52.33%
+   * - R2
+     - ``sheki_eq``
+     - flow on R2's partition views; detailed route left 5 markers at its cap of 25 iterations, route repair of 246 nets still running when recorded
+     - +11.8 (global route)
+     - 0 (global route)
+     - not read
+     - not read
+     - 0
+     - 5 after iteration 25
+     - 444,121 um global-routing wirelength

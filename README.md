@@ -23,7 +23,7 @@ at commit b5df3e7, whose checks the tagged commit keeps.
   checks) and `sheki_eq` (29 checks), and SIGNOFF PASS again for both with `--release`.
 - The block is not signed off as a whole, since the project's own checks hold three items open:
   flat timing across both levels misses setup by 43.6 ps at SS on five scan inputs and core skew by
-  15.5 ps, the partition clock pins lie 11 to 19 ps past their contract of 172 ps at SS, and the
+  15.5 ps, the partition clock pins lie 11 to 19 ps past that release's contract of 172 ps at SS, and the
   partition's utilization is 52.57% against 52%. Section "Open items" gives their causes.
 - The hand-off views (`make views`) of R1 are listed in section "Hand-off views"; chip integration
   reads the Sheki-EQ integration notes.
@@ -52,7 +52,7 @@ on their typical-only views and are estimates.
 | Hold WNS, flat, SS / FF | 0 | +24.1 ps / +2.7 ps |
 | Core insertion delay, flat, every flop and SRAM clock pin | at most 595 ps | 525.6 ps at SS, 350.1 ps at FF |
 | Core skew, flat | at most 100 ps | 115.5 ps at SS and 106.3 ps at FF (open) |
-| Partition clock pin latency, flat | 172 ps at SS, 118 ps at FF, each within 10 ps | 183.0 to 190.8 ps at SS, 122.5 to 130.9 ps at FF (open) |
+| Partition clock pin latency, flat | the contract, each within 10 ps: 172 / 118 ps (SS / FF) in R1, 187 / 127 ps since | 183.0 to 190.8 ps at SS, 122.5 to 130.9 ps at FF (open against 172 / 118 ps, inside 187 / 127 ps) |
 | Hold cells | under 10% of cell area | partition 6.57%; top 2.59% |
 | SLVT share of cells | at most 25% | partition 11.44%; top 6.71%; whole design 10.35% |
 | Partition utilization | 52% | 52.57% (open) |
@@ -64,23 +64,44 @@ on their typical-only views and are estimates.
 | Cell count | about 116,000 | partition 36,496; top 43,394; whole design 189,378 |
 | Die / partition outline | at most 87,000 um2 / 17,500 um2 | partition 134.784 x 129.6 um (17,468 um2); top 335.232 x 259.2 um (86,892 um2) |
 
+## Since release 1.0
+
+Three changes since the tag answer findings C16, C18, C19 and C20 of the design review:
+
+- The partition clock pin contract is 187 ps at SS and 127 ps at FF, the middle of what R1's
+  routed top delivered, and the partition's FF input hold budget lets spine inputs change 25 ps
+  ahead of the mean, for the 52.2 ps spread that R1 showed (constraints/eq_port.sdc).
+- The top's routed ECO makes the HB port buffers of the scan inputs that drive partition pins
+  BUFx4 cells (`sheki_eq_ECO_PLAIN_PORTS` in `flow/eco.mk`).
+- The routed ECO of each level holds its registers of `clk` inside a sink window: early leaf nets
+  take a smaller driver and registers outside move to a leaf net inside (`flow/common/eco.tcl`,
+  the clock plan page).
+
+Run E7 tried the two ECO changes on R1's top: flat setup on the scan inputs went from -43.6 ps
+to +60.5 ps and better, the spine's spread from 108.8 to 98.9 ps at SS, and every clock pin lies
+within the new contract. Run R2, `make signoff` on these changes, gave SIGNOFF PASS for a new
+partition (setup +17.9 ps, hold +5.6 ps, a tree 54 ps wide, utilization 52.33%), but its top was
+still in the route repair of its flow when this version was landed, so the current design has no
+top sign-off, flat timing or release yet. The tag `v1.0` and the figures below remain those of R1.
+
 ## Open items
 
 Every miss of a sign-off check and of the project's own checks stands in `signoff/pending` with
-its figure and cause. In short:
+its figure and cause. In short, for release 1.0 (R1) and, where measured, the current design:
 
-- Flat setup misses by 43.6 ps at SS in `func` on five scan inputs into `u_port1` and `u_port3`,
-  which each level meets alone. The top's port buffers on those inputs are HB delay cells whose
-  303 ps slew the partition's timing view can't see. With those 15 port buffers as `BUFx4` cells,
-  flat timing of R1's netlists read +0.4 ps at SS and unchanged hold (the release run's record);
-  the change is not in the layout.
-- Core skew is 115.5 ps at SS and 106.3 ps at FF against 100 ps: the spine's free register tree
-  spans 108.8 ps alone, and each partition copy 86.5 ps, whose earliest flops come sooner after
-  the pin than the plan's sink target allows.
-- The partition clock pins are reached at 183.0 to 190.8 ps at SS and 122.5 to 130.9 ps at FF,
-  outside the contract of 172 and 118 ps +/- 10 ps (all four at SS, `u_port0` and `u_port2` at
-  FF). The top's balance step judges the pins on placement estimates and never at FF.
-- Partition utilization is 52.57% against 52%.
+- Flat setup misses by 43.6 ps at SS in `func` on five scan inputs into `u_port1` and `u_port3`
+  in R1, because the top's port buffers on those inputs are HB delay cells whose 303 ps slew the
+  partition's timing view can't see. The top's ECO now makes them BUFx4 cells; run E7 read
+  +60.5 ps and better there, and -0.3 ps on one rx input of `u_port3` (R1: +0.4 ps), the
+  partition's stream budget behind the top's HB port buffer, which has no fix yet.
+- Core skew is 115.5 ps at SS and 106.3 ps at FF in R1 against 100 ps. With the sink window E7
+  read 109.9 ps at SS and 97.6 ps at FF, the SS figure set by one partition register on a trunk
+  net that the partition's own window moves; R2's partition tree spans 54 ps, but flat skew of a
+  whole design with both windows is not measured yet.
+- R1's partition clock pins (183.0 to 190.8 ps at SS, 122.5 to 130.9 ps at FF) missed the old
+  contract of 172 and 118 ps and lie within the re-derived 187 and 127 ps +/- 10 ps. The top's
+  balance step still judges the pins on placement estimates only and never at FF (finding C17).
+- Partition utilization is 52.57% in R1 and 52.33% in R2 against 52%.
 - The design is larger than the requirements' estimate (189,378 cells against about 116,000); the
   plan gives the size per unit.
 - Mutants: the top's draw catches 30 of 30 and 19 of 20 (control), the partition's 28 of 30 and 18
@@ -93,7 +114,8 @@ its figure and cause. In short:
   Mutant 15 of the partition's draw is caught by the errors run's surplus estimate beats.
 - The flow's own drop analysis is off at both levels; `signoff`'s grid and ir checks judge the grid.
 - The design review's findings C16 to C20 (pin contract, balance step, boundary hold at FF, skew,
-  scan-input slew) have no fix in this release.
+  scan-input slew) have no fix in release 1.0; C16, C18, C19 and C20 have changes since (section
+  "Since release 1.0"), C17 has none.
 
 ## Building and testing
 
