@@ -21,9 +21,14 @@ read, so every stage ran on 0e56faf's inputs. Its step log at the time of this r
    2026-12-24 21:30:33 eq_port-eco: pass after 923 s
    2026-12-24 21:30:33 eq_port-signoff started
    2026-12-24 21:48:53 eq_port-signoff: pass after 1100 s
+   sheki_eq-flow      fail        11608
+   sheki_eq-eco       not run         -
+   sheki_eq-signoff   not run         -
+   own-checks         not run         -
 
-The top's flow had not finished when this record was written (see "Top" below), so R2 has no top
-ECO, top sign-off or own checks yet. It is not a release run.
+The top's flow failed in its route repair after 3 h 13 min (see "Top" below), so R2 has no top
+ECO, top sign-off or own checks. It is not a release run, and ``make signoff`` at commit 0e56faf
+and after fails at this stage.
 
 Partition
 ---------
@@ -83,7 +88,25 @@ to 5 markers by iteration 20 and kept them to the cap of 25 iterations:
    [INFO FLW-0932] route repair: 5 markers after the detailed route
    [INFO FLW-0937] route repair: 246 nets rerouted, 0 pins moved
 
-Four of the five are M3 shorts between signal nets and VSS near x = 148 and 166 um, and one an
-M6 short of ``sp_m_lo_re[63]`` at ``u_port0``'s edge. The route repair took the wires of 246
-nets out and routed them again; its router stood at 315 markers in its seventh iteration at
-00:00, about 2 h 15 min into R2, where run T13's route had needed one pass of 22 iterations.
+Four of the five are shorts and one a spacing, on two places of M3 against VSS in the spine
+(near 148.4, 188 to 192 um and 165.6, 34.0 um) and on M6 where the spine's net
+``sp_m_lo_re[63]`` meets ``u_port0``'s east edge at (139.9, 146.5) um, against VSS and the
+partition itself. The route repair took the wires of 246 nets out and routed them again, from
+2,809 markers down to 5 by its 17th iteration, and the same five stayed to its 25th:
+
+.. code-block:: text
+
+   2809 1066 898 663 491 349 315 304 280 216 173 141 103 25 8 8 5 5 5 5 5 5 5 5 5
+   [ERROR FLW-0938] route repair: 5 markers remain (5_route_drc.rpt, database 5_2_route_markers.odb)
+
+.. image:: sheki_eq_markers_r2.png
+
+The places are of the kinds that run T9's route repair met (spacings to the grid's via stacks,
+and a pin access against a partition's M6 strap), which T13's route had avoided with the same
+pins and grid. R2's top differs from T13 only through the partition's new views (its placement
+and tree moved with the new source latency), so the repair's way of taking out the wires under a
+marker and its neighbours' does not clear these places every time. The fix is not known yet: the
+next attempt reads the three places' via stacks and pin access on ``5_2_route_markers.odb``, and
+can widen the repair to every net within a few microns of a marker or move the spine pin off the
+partition's strap, as PIN_STRAP_CLEARANCE does for the receive pins. R2's build is kept in the
+cache, with its signed-off partition and its routed top with markers.

@@ -341,11 +341,11 @@ routing overflow and DRC the router's violation count; both stay "not run" until
      - 4,656.7 um2 cells, 52.33%
    * - R2
      - ``sheki_eq``
-     - flow on R2's partition views; detailed route left 5 markers at its cap of 25 iterations, route repair of 246 nets still running when recorded
+     - flow on R2's partition views, failed: detailed route left 5 markers at its cap of 25 iterations, and the route repair of 246 nets the same 5 (FLW-0938)
      - +11.8 (global route)
      - 0 (global route)
      - not read
      - not read
      - 0
-     - 5 after iteration 25
+     - 5 (3 on M3 against VSS, 2 on M6 at u_port0's edge)
      - 444,121 um global-routing wirelength

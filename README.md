@@ -80,9 +80,11 @@ Three changes since the tag answer findings C16, C18, C19 and C20 of the design 
 Run E7 tried the two ECO changes on R1's top: flat setup on the scan inputs went from -43.6 ps
 to +60.5 ps and better, the spine's spread from 108.8 to 98.9 ps at SS, and every clock pin lies
 within the new contract. Run R2, `make signoff` on these changes, gave SIGNOFF PASS for a new
-partition (setup +17.9 ps, hold +5.6 ps, a tree 54 ps wide, utilization 52.33%), but its top was
-still in the route repair of its flow when this version was landed, so the current design has no
-top sign-off, flat timing or release yet. The tag `v1.0` and the figures below remain those of R1.
+partition (setup +17.9 ps, hold +5.6 ps, a tree 54 ps wide, utilization 52.33%), but its top's
+flow failed: its detailed route and then its route repair left five markers (three on M3 against
+VSS in the spine, two on M6 where a spine net meets `u_port0`'s edge). `make signoff` of the
+current design therefore stops at the top's route, and the design has no top sign-off, flat
+timing or release since 1.0. The tag `v1.0` and the figures below remain those of R1.
 
 ## Open items
 
@@ -102,6 +104,8 @@ its figure and cause. In short, for release 1.0 (R1) and, where measured, the cu
   contract of 172 and 118 ps and lie within the re-derived 187 and 127 ps +/- 10 ps. The top's
   balance step still judges the pins on placement estimates only and never at FF (finding C17).
 - Partition utilization is 52.57% in R1 and 52.33% in R2 against 52%.
+- The top's route of R2 keeps five markers that its route repair cannot clear (the run's record
+  has them over the layout); the cause is not yet known.
 - The design is larger than the requirements' estimate (189,378 cells against about 116,000); the
   plan gives the size per unit.
 - Mutants: the top's draw catches 30 of 30 and 19 of 20 (control), the partition's 28 of 30 and 18
