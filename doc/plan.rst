@@ -522,8 +522,9 @@ placement estimates, which read them 19 to 27 ps early, so it cannot steer them 
 (Sheki-EQ design review, findings C16 and C17). The contract is now the middle of R1's pins,
 187 ps at SS and 127 ps at FF, and the partition is closed again with it. The partition's budgets
 count from its own registers, so the figure moves every arrival inside the partition alike and
-changes no slack there; what it fixes is where the spine's registers sit against each copy
-(section "Budgets"). ``hclk`` has its own small tree in the spine's south end.
+changes no slack of a given netlist; the flow's timing-driven placement reads it, though, and run
+R2's partition came out as a new layout. What the figure fixes is where the spine's registers sit
+against each copy (section "Budgets"). ``hclk`` has its own small tree in the spine's south end.
 
 Power
 -----

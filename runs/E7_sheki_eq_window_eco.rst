@@ -62,6 +62,8 @@ as a whole. ``make sheki_eq-eco FLOW_CORES=4`` (4 threads, beside release run R2
    ECO: BC hold 5.28 ps, setup 146.58 ps, 0 endpoints below the 5 ps hold margin
    ECO: WC hold 24.17 ps, setup 1.92 ps, 0 endpoints below the 5 ps hold margin
 
+.. image:: sheki_eq_e7.png
+
 The moves cost five more delay cells at FF than E5 (eight HB cells, one of them HB4 on
 ``u_spine.u_sum.out_meta[22]``, whose hold read -24.3 ps after its register moved). The run took
 52 minutes, 40 of them in the second route attempt on 4 threads.

@@ -71,6 +71,8 @@ flow):
    FAIL utilization eq_port: 52.33% by report_design_area (4656.7 um2 of cells, 76.9 of taps and 4333.8 of macros in 17328.0 um2 of core, 52.33% summed here), target 52% at most and 48% at least
    PASS channels eq_port: widest plain gap 4.05 um beside u_buffer.gen_side\[1\].gen_bank\[3\].u_bin.u_macro around (50.1, 126.2) um, 0 of 12 macros with a gap over the limit (none), limit 12 um on a 0.27 um grid
 
+.. image:: eq_port_routed_r2.png
+
 Against R1's partition: setup +17.9 ps against +6.2 ps, hold +5.6 ps against +0.55 ps at FF,
 41.3 um2 less cell area and 0.24 points less utilization, 370 fewer hold cells, and a tree 32 ps
 narrower.

@@ -77,14 +77,15 @@ Three changes since the tag answer findings C16, C18, C19 and C20 of the design 
   take a smaller driver and registers outside move to a leaf net inside (`flow/common/eco.tcl`,
   the clock plan page).
 
-Run E7 tried the two ECO changes on R1's top: flat setup on the scan inputs went from -43.6 ps
-to +60.5 ps and better, the spine's spread from 108.8 to 98.9 ps at SS, and every clock pin lies
-within the new contract. Run R2, `make signoff` on these changes, gave SIGNOFF PASS for a new
-partition (setup +17.9 ps, hold +5.6 ps, a tree 54 ps wide, utilization 52.33%), but its top's
-flow failed: its detailed route and then its route repair left five markers (three on M3 against
-VSS in the spine, two on M6 where a spine net meets `u_port0`'s edge). `make signoff` of the
-current design therefore stops at the top's route, and the design has no top sign-off, flat
-timing or release since 1.0. The tag `v1.0` and the figures below remain those of R1.
+Run E7 (commit 0e56faf, on R1's top and partition) tried the two ECO changes: flat setup on the scan
+inputs went from -43.6 ps to +60.5 ps and better, the spine's spread from 108.8 to 98.9 ps at SS,
+and every clock pin lies within the new contract. Run R2, `make signoff` on a clean clone at commit
+0e56faf (its partition flow began at 78d6b1b, whose flow inputs are the same), gave SIGNOFF PASS for
+a new partition (setup +17.9 ps, hold +5.6 ps, a tree 54 ps wide, utilization 52.33%), but its top's
+flow failed: its detailed route and then its route repair left five markers (three on M3 against VSS
+in the spine, two on M6 where a spine net meets `u_port0`'s edge). `make signoff` of the current
+design therefore stops at the top's route, and the design has no top sign-off, flat timing or
+release since 1.0. The tag `v1.0` and the figures below remain those of R1.
 
 ## Open items
 
