@@ -29,8 +29,9 @@ if {[info exists ::env(SIGNOFF_ROLE)]} {
 # 0.6 times as long, but flat timing of release run R1 clocked the sequencer's command register
 # 52.2 ps ahead of a north copy's mean, where the earlier budget of 30 ps and 12 ps of derate
 # allowed 42 (Sheki-EQ design review, finding C18). The FF budget takes 45 ps and 12 ps of derate,
-# against 26 ps of clock-to-output and 6 ps of wire, so inputs may change 25 ps ahead of the mean;
-# outputs must hold 40 ps past it.
+# against 26 ps of clock-to-output and 6 ps of wire, so inputs may change 45 + 12 - 26 - 6 = 25 ps
+# ahead of the mean and outputs must hold 45 + 12 - 6 = 51 ps past it (at SS 50 + 20 - 50 - 10 =
+# 10 ps and 50 + 20 - 10 = 60 ps).
 # Pin latency contract: the top's tree reaches the partition clock pin 187 ps after the die's clock
 # port at SS and 127 ps at FF, each copy within 10 ps of it. The figures are the middle of what the
 # routed top of release run R1 delivered to its four copies (183.0 to 190.8 ps at SS, 122.5 to
@@ -41,13 +42,13 @@ if {[info exists ::env(SIGNOFF_ROLE)]} {
 # no slack inside the partition.
 set boundary {
   slow {latency 187 input_min -10 output_min -60}
-  fast {latency 127 input_min -25 output_min -40}
+  fast {latency 127 input_min -25 output_min -51}
 }
 dict set boundary typical [dict get $boundary slow]
 if {$sdc_role eq "all"} {
   # The flow's sessions with both corners take the SS figures, which its hold margin covers. The
-  # FF input figure is harder, and it is judged where one corner is loaded: in the partition's
-  # routed ECO and in sign-off. Partition-alone STA at FF of release run R1's netlist with these
+  # FF figures are judged where one corner is loaded: in the partition's routed ECO and in
+  # sign-off. Partition-alone STA at FF of release run R1's netlist with these
   # figures read +5.1 ps on sp_cmd_* and +14.1 ps on rst_n (+20.1 and +29.1 ps with the earlier
   # 10 ps).
   dict set boundary all [dict get $boundary slow]

@@ -71,7 +71,8 @@
       "+test=reset_fabric +seed=6",
       "+test=resets +seed=7",
       "+test=ahb",
-      "+test=edges"
+      "+test=edges",
+      "+test=spacing"
     ]
   },
   "spec": "doc/plan.rst",

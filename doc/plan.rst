@@ -568,7 +568,7 @@ Interface       Ports                        ``func``       ``shift``       Mini
 ``rx_*``        ``rx_*_tvalid``, ``tdata``,  0.50 / 0.60 ns 4.0 / 4.0 ns    0; 0
                 ``tlast`` in, ``tready`` out
 ``sp_*``        ``sp_cmd_*`` in, the rest    0.45 / 0.45 ns 4.0 / 4.0 ns    -10 / -25 ps;
-                out                                                         -60 / -40 ps
+                out                                                         -60 / -51 ps
 reset           ``rst_n``                    0.45 ns        4.0 ns          -10 / -25 ps
 reset           ``rst_pin_n`` to ``tready``  0.80 ns        4.2 ns          no hold check
 scan            ``scan_in`` in,              0.45 / 0.45 ns 4.0 / 4.0 ns    0; 0
@@ -584,11 +584,12 @@ through one gate, so it gets the output budget plus 0.20 ns and no hold check. T
 are 40% of the 10 ns shift period. The minimum delays follow the spread of the spine's registers
 about each copy's mean. A spine register may be clocked 50 ps from the mean at SS and lose 20 ps
 to derating outside the partition (45 and 12 ps at FF), and a launch gives at least 50 ps (SS) or
-26 ps (FF) of clock-to-output and 10 or 6 ps of wire. Inputs may therefore change 10 ps (SS) or
-25 ps (FF) ahead of the mean, and outputs must hold 60 ps (SS) or 40 ps (FF) past it. The FF
-figure was 30 ps until flat timing of release run R1 clocked the sequencer's command register
+26 ps (FF) of clock-to-output and 10 or 6 ps of wire. Inputs may therefore change the spread
+plus the derate less the launch and the wire ahead of the mean, 10 ps (SS) or 25 ps (FF), and
+outputs must hold the spread plus the derate less the wire past it, 60 ps (SS) or 51 ps (FF). The
+FF spread is 45 ps, since flat timing of release run R1 clocked the sequencer's command register
 52.2 ps ahead of a north copy's mean (Sheki-EQ design review, finding C18). The flow's sessions
-with both corners loaded use the SS figures, and the FF input figure is judged by the partition's
+with both corners loaded use the SS figures, and the FF figures are judged by the partition's
 routed ECO and by sign-off, which load one corner each. Minimum delays depend on the
 corner within the one SDC, since SS and FF have different skew and OCV, and the hold margin is
 shared between the partition and the top's wiring (finding R7). Timing closes at SS for setup and

@@ -178,19 +178,29 @@ def sizes():
     return streams, {}
 
 
-def sets():
-    rng = np.random.default_rng(2)
+def planned_sets(name, seed, plan):
+    """Streams of one set for each (PRB, blocks, SNR in dB, amplitude, BASE) of the plan."""
+    rng = np.random.default_rng(seed)
     streams = Streams(common_table())
-    plan = ((80, 2, 5.0, 0.08, BASE_PULSE3),
-            (15, 3, 15.0, 0.05, BASE_PULSE5),
-            (1, 4, 25.0, 0.1, BASE_RIPPLE),
-            (80, 1, 20.0, 0.07, BASE_PULSE5))
     for prb, blocks, snr_db, amplitude, base in plan:
         allocation = simulate_allocation(rng, prb, blocks, snr_db, amplitude,
                                          ESTIMATE_ERROR_DB, shaping_for(base))
-        check_headroom("sets", allocation)
+        check_headroom(name, allocation)
         streams.add_allocation(allocation, base)
     return streams, {}
+
+
+def sets():
+    return planned_sets("sets", 2, ((80, 2, 5.0, 0.08, BASE_PULSE3),
+                                    (15, 3, 15.0, 0.05, BASE_PULSE5),
+                                    (1, 4, 25.0, 0.1, BASE_RIPPLE),
+                                    (80, 1, 20.0, 0.07, BASE_PULSE5)))
+
+
+def small():
+    return planned_sets("small", 7, ((1, 64, 15.0, 0.1, BASE_PULSE3),
+                                     (2, 12, 20.0, 0.08, BASE_PULSE5),
+                                     (2, 12, 10.0, 0.08, BASE_RIPPLE)))
 
 
 def tails():
@@ -405,6 +415,7 @@ CASES = {
     "sizes": sizes,
     "sets": sets,
     "tails": tails,
+    "small": small,
     "errors": errors,
     "edges": edges,
 }
@@ -452,6 +463,7 @@ DESCRIPTIONS = {
     "sizes": "one set per allocation size of the form 2^a 3^b 5^c, in a fixed random order",
     "sets": "back-to-back sets of 80, 15, 1 and 80 PRBs with their own NVAR and BASE",
     "tails": "32 blocks of 10 PRBs in one set on all four ports",
+    "small": "64 blocks of 1 PRB in one set, then two sets of 12 blocks of 2 PRBs, on all four ports",
     "errors": "length errors, invalid headers and port mismatches, each with its counter",
     "edges": "full-scale inputs and numerators, zero and tiny denominators, saturation, "
              "NVAR near 2^32 - 1, gains of a few LSB",
@@ -525,7 +537,7 @@ def main(argv=None):
                 raise ValueError(f"{name}: {counter} is {counters[counter]}, expected {value}")
         line = " ".join(f"{key}={value}" for key, value in counters.items())
         print(f"{name}: {len(result.pairs)} pairs {line}")
-        if name in ("workload", "sizes", "sets", "tails"):
+        if name in ("workload", "sizes", "sets", "tails", "small"):
             figures = allocation_figures(result, streams)
             print("  " + " ".join(f"{key}={value:.4g}" for key, value in figures.items()))
         if name == "edges":

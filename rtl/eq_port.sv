@@ -78,6 +78,7 @@ module eq_port #(
   logic [8:0]      bin_write_word;
   logic [63:0]     bin_write_data;
   logic            bin_write_done;
+  logic            bin_write_held;
   logic            est_write_valid;
   logic [8:0]      est_write_word;
   logic [63:0]     est_write_data;
@@ -109,6 +110,7 @@ module eq_port #(
     .bin_write_word     (bin_write_word),
     .bin_write_data     (bin_write_data),
     .bin_write_done     (bin_write_done),
+    .bin_write_held     (bin_write_held),
     .est_write_valid    (est_write_valid),
     .est_write_word     (est_write_word),
     .est_write_data     (est_write_data),
@@ -155,6 +157,7 @@ module eq_port #(
     .bin_write_word (bin_write_word),
     .bin_write_data (bin_write_data),
     .bin_write_done (bin_write_done),
+    .bin_write_held (bin_write_held),
     .est_write_valid(est_write_valid),
     .est_write_word (est_write_word),
     .est_write_data (est_write_data),

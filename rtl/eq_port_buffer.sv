@@ -22,6 +22,7 @@ module eq_port_buffer (
   input  logic [8:0]            bin_write_word,
   input  logic [63:0]           bin_write_data,
   output logic                  bin_write_done,
+  output logic                  bin_write_held,
   input  logic                  est_write_valid,
   input  logic [8:0]            est_write_word,
   input  logic [63:0]           est_write_data,
@@ -96,6 +97,7 @@ module eq_port_buffer (
   end
 
   assign bin_write_done = |(write_direct | write_hold);
+  assign bin_write_held = |write_hold;
   assign hold_pending[0] = |(hold_valid & ~hold_side);
   assign hold_pending[1] = |(hold_valid & hold_side);
 

@@ -4,7 +4,9 @@
 // side is written again only after its block has been read. The estimate stream carries one
 // set at a time: its header is checked and taken once the previous set has been released, and
 // the blocks bind to the loaded set by count as they are read. The readiness flags of a side
-// count a beat only once it is in its SRAM and never while one of its writes is held.
+// count a beat only once it is in its SRAM and never while one of its writes is held. They take
+// the side's state as it stands after each edge, so that a beat counts from the edge that writes
+// it into its SRAM.
 module eq_port_intake #(
   parameter int BINS_PER_PORT = 1024
 ) (
@@ -27,6 +29,7 @@ module eq_port_intake #(
   output logic [8:0]      bin_write_word,
   output logic [63:0]     bin_write_data,
   input  logic            bin_write_done,
+  input  logic            bin_write_held,
   output logic            est_write_valid,
   output logic [8:0]      est_write_word,
   output logic [63:0]     est_write_data,
@@ -307,24 +310,33 @@ module eq_port_intake #(
   end
 
   // Side readiness
+  // Each flag is loaded with the side's state after the edge: a write of this cycle counts when it
+  // goes straight into its SRAM, and a write that goes to a hold register keeps the flags low.
   for (genvar side = 0; side < 2; side++) begin : gen_flag
     logic bound;
     logic keep;
-    logic prefix_held;
+    logic written;
+    logic closed_after;
+    logic prefix_after;
+    logic held_after;
     logic first;
     logic full;
 
     assign bound = set_loaded & ((read_side == side) | (remaining > 8'd1));
-    assign keep = side_busy[side] & ~side_release[side] & bound;
-    assign prefix_held = (side_closed[side] | (side_length[side] > {2'b00, set_quarter})) & ~hold_pending[side];
+    assign written = side_write[side];
+    assign keep = (side_busy[side] | written) & ~side_release[side] & bound;
+    assign closed_after = side_closed[side] | (written & write_closing);
+    assign prefix_after = closed_after | (side_length[side] > {2'b00, set_quarter})
+                        | (written & (write_count >= {2'b00, set_quarter}));
+    assign held_after = hold_pending[side] | (written & bin_write_held);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         first <= 1'b0;
         full <= 1'b0;
       end else begin
-        first <= keep & (first | prefix_held);
-        full <= keep & side_closed[side] & ~hold_pending[side];
+        first <= keep & (first | (prefix_after & ~held_after));
+        full <= keep & closed_after & ~held_after;
       end
     end
 

@@ -1,7 +1,8 @@
 // Lock-step sequencer of the four port partitions. It captures each partition's side flags and
-// set parameters, decodes them one cycle later, and starts a block on the expected side once all
-// four ports can start it. Slots 0 to M/4 - 1 follow at one a cycle, slot M/4 onward waits for all
-// four sides to be full, and the next block can start in the cycle after the last slot.
+// set parameters and starts a block on the expected side in the cycle in which all four captured
+// flags show that every port can start it; the set's terms of that decision are decoded a cycle
+// ahead. Slots 0 to M/4 - 1 follow at one a cycle, slot M/4 onward waits for all four sides to be
+// full, and the next block can start in the cycle after the last slot.
 module eq_seq (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -57,6 +58,7 @@ module eq_seq (
 
   // decode
   logic [1:0] ready;
+  logic [1:0] ready_set;
   logic [1:0] full;
   logic [6:0] next_prb;
   logic [7:0] next_base;
@@ -76,10 +78,17 @@ module eq_seq (
     end
   end
 
+  // A side is ready in the cycle in which every captured first flag is high, so that the flags
+  // pass through one register between the partitions and the issue. The other terms come from the
+  // previous cycle's captures. A first flag rises at the earliest one cycle after its port's set is
+  // loaded, a full flag never before its side's first flag, and both fall together when the side
+  // is released and stay low for several cycles, so a registered term never belongs to another
+  // block than the flags it qualifies. A block of ports that disagree starts one cycle after the
+  // last full flag is captured.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready <= 2'b00;
-      full  <= 2'b00;
+      ready_set <= 2'b00;
+      full      <= 2'b00;
     end else begin
       for (int side = 0; side < 2; side++) begin
         full[side]  <= full_in[0][side]
@@ -89,18 +98,24 @@ module eq_seq (
 
         // Ports that disagree judged their first quarter by their own PRB, so such a block
         // waits until every port holds all of it.
-        ready[side] <= run
-                    && (&valid_in)
-                    && first_in[0][side]
-                    && first_in[1][side]
-                    && first_in[2][side]
-                    && first_in[3][side]
-                    && (!differ
-                        || full_in[0][side]
-                        && full_in[1][side]
-                        && full_in[2][side]
-                        && full_in[3][side]);
+        ready_set[side] <= run
+                        && (&valid_in)
+                        && (!differ
+                            || full_in[0][side]
+                            && full_in[1][side]
+                            && full_in[2][side]
+                            && full_in[3][side]);
       end
+    end
+  end
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      ready[side] = ready_set[side]
+                 && first_in[0][side]
+                 && first_in[1][side]
+                 && first_in[2][side]
+                 && first_in[3][side];
     end
   end
 
@@ -156,8 +171,8 @@ module eq_seq (
     end
   end
 
-  // Each side stays closed for 8 cycles after its last slot, the time its flags need to fall
-  // back through the partition and the two input stages.
+  // Each side stays closed for 8 cycles after its last slot, as the interface's stream rules give.
+  // Its flags fall back through the partition and the input stage within that time.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       side_hold <= '0;

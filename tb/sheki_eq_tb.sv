@@ -5,7 +5,7 @@ module sheki_eq_tb;
   localparam int MAX_LINES = 20001;
   localparam int STREAMS = 8;
   localparam int MAX_SETS = 64;
-  localparam int MAX_BLOCKS = 64;
+  localparam int MAX_BLOCKS = 128;
   localparam int MAX_ERRORS = 10;
   localparam int MAX_PASSES = 4;
   localparam int TABLE_WORDS = 256;
@@ -1172,6 +1172,58 @@ module sheki_eq_tb;
     check_counters(1);
   endtask
 
+  // Block starts of gapless small blocks. The interface's stream rules start back-to-back 1-PRB
+  // blocks 7 cycles apart on average and run blocks of 2 PRBs or more of one set back to back. The
+  // 1-PRB figure is the mean over an even number of intervals from the set's second block, since
+  // its blocks alternate between the two sides; the 2-PRB blocks of each set must each start
+  // 6 * PRB cycles after the previous one.
+  task automatic test_spacing();
+    int first;
+    int last;
+    int span;
+    int interval;
+    int longest;
+    int previous;
+    int runs;
+    test_gapless("small", 1'b1);
+    if (!blocks_mapped || case_blocks > MAX_BLOCKS || set_count[0] < 2 || set_prb[0][0] != 1 || set_blocks[0][0] < 6) begin
+      report_error("the spacing run needs a case of one set of at least 6 blocks of 1 PRB, then sets of 2 PRBs, alike on every port");
+    end else begin
+      first = 1;
+      last = first + 2 * ((set_blocks[0][0] - 1 - first) / 2);
+      span = first_pair_cycle[last] - first_pair_cycle[first];
+      $display("FIGURE small_block_cycles_1prb %0.3f", real'(span) / real'(last - first));
+      $display("1-PRB blocks %0d to %0d: first pairs at cycles %0d to %0d", first, last, first_pair_cycle[first], first_pair_cycle[last]);
+      if (span > 7 * (last - first)) begin
+        report_error($sformatf("1-PRB blocks start %0.3f cycles apart on average, more than 7", real'(span) / real'(last - first)));
+      end
+
+      previous = set_blocks[0][0];
+      runs = 0;
+      span = 0;
+      longest = 0;
+      for (int set = 1; set < set_count[0]; set++) begin
+        if (set_prb[0][set] != 2) begin
+          report_error($sformatf("set %0d of the spacing case has %0d PRBs, not 2", set, set_prb[0][set]));
+        end
+        for (int block = previous + 1; block < previous + set_blocks[0][set]; block++) begin
+          interval = first_pair_cycle[block] - first_pair_cycle[block - 1];
+          span = span + interval;
+          runs++;
+          if (interval > longest) longest = interval;
+          if (interval > 12) begin
+            report_error($sformatf("2-PRB block %0d starts %0d cycles after block %0d of its set, more than 12", block, interval,
+                                   block - 1));
+          end
+        end
+        previous = previous + set_blocks[0][set];
+      end
+      if (runs == 0) report_error("the spacing case has no two 2-PRB blocks in one set");
+      else $display("FIGURE small_block_cycles_2prb %0.3f", real'(span) / real'(runs));
+      $display("2-PRB blocks: %0d intervals within their sets, longest %0d cycles", runs, longest);
+    end
+  endtask
+
   task automatic test_stalls();
     load_case(case_name == "" ? "sizes" : case_name);
     bring_up();
@@ -1955,6 +2007,7 @@ module sheki_eq_tb;
       "resets": test_resets();
       "ahb": test_ahb();
       "edges": test_gapless("edges", 1'b1);
+      "spacing": test_spacing();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
