@@ -74,8 +74,7 @@
       "+test=reset_fabric +seed=6",
       "+test=resets +seed=7",
       "+test=ahb",
-      "+test=edges",
-      "+test=spacing"
+      "+test=edges"
     ]
   },
   "spec": "doc/plan.rst",

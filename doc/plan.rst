@@ -242,7 +242,15 @@ have one port each. A write that meets a read of its bank is held in a one-word 
 bank and written in the next cycle in which the bank is not read. Since consecutive beats go to
 different banks, a bank sees at most one write every four beats, and the hold drains before the
 next write to it arrives. ``tready`` falls only if a bank's held write has not drained by then.
-A side's readiness flags count beats once they are in the SRAM, not when they are accepted.
+A side's readiness flags count beats once they are in the SRAM, not when they are accepted. Each
+flag register is loaded with the side's state after the edge, so a beat counts from the edge that
+writes it, and the sequencer judges the captured first flags in the cycle in which they arrive.
+Counting from the edge on which the sequencer takes a block's last slot (E), the partition frees the
+side at E + 3 and writes its next block's beats from E + 4; with ``M/4 + 1`` beats written at
+E + 3 + ``M/4 + 1`` the first flag is set on that edge, the sequencer captures it one edge later
+and issues slot 0 on the next. For 1-PRB blocks that is E + 9, which the 8-cycle side hold of the
+interface's stream rules allows at the earliest, so such blocks start 7 cycles apart on average;
+blocks of 2 PRBs or more of one set run back to back.
 
 Size
 ----

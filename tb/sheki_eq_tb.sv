@@ -1177,7 +1177,7 @@ module sheki_eq_tb;
   // 1-PRB figure is the mean over an even number of intervals from the set's second block, since
   // its blocks alternate between the two sides; the 2-PRB blocks of each set must each start
   // 6 * PRB cycles after the previous one.
-  task automatic test_spacing();
+  task automatic check_spacing();
     int first;
     int last;
     int span;
@@ -1185,7 +1185,6 @@ module sheki_eq_tb;
     int longest;
     int previous;
     int runs;
-    test_gapless("small", 1'b1);
     if (!blocks_mapped || case_blocks > MAX_BLOCKS || set_count[0] < 2 || set_prb[0][0] != 1 || set_blocks[0][0] < 6) begin
       report_error("the spacing run needs a case of one set of at least 6 blocks of 1 PRB, then sets of 2 PRBs, alike on every port");
     end else begin
@@ -1222,6 +1221,17 @@ module sheki_eq_tb;
       else $display("FIGURE small_block_cycles_2prb %0.3f", real'(span) / real'(runs));
       $display("2-PRB blocks: %0d intervals within their sets, longest %0d cycles", runs, longest);
     end
+  endtask
+
+  // The sets case, then after a core reset the small case with its block starts
+  task automatic test_sets();
+    test_gapless("sets", 1'b1);
+    restart_with_case("small");
+    check_consecutive = 1'b1;
+    start_gapless(1'b0);
+    wait_traffic(1);
+    check_counters(1);
+    check_spacing();
   endtask
 
   task automatic test_stalls();
@@ -1999,7 +2009,7 @@ module sheki_eq_tb;
       "sizes": test_gapless("sizes", 1'b1);
       "stalls": test_stalls();
       "order": test_order();
-      "sets": test_gapless("sets", 1'b1);
+      "sets": test_sets();
       "late": test_late();
       "errors": test_errors();
       "reset_core": test_reset_core();
@@ -2007,7 +2017,6 @@ module sheki_eq_tb;
       "resets": test_resets();
       "ahb": test_ahb();
       "edges": test_gapless("edges", 1'b1);
-      "spacing": test_spacing();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
