@@ -138,6 +138,9 @@ export PIN_EDGE_CLEARANCE = 0.5
 # Receive pins keep two M6 tracks from the grid's straps at the west and east edges (pins.tcl).
 export PIN_STRAP_CLEARANCE = 0.128
 export REPAIR_HALO = 1.0
+# Second round of the repair, for markers that the reroute keeps: the cells within REPAIR_HALO of
+# one move this many placement sites away from it.
+export REPAIR_SHIFT_SITES = 2
 
 # Final report and layout
 # The flow's own drop analysis is off, as in the partition: sign-off's grid and ir checks judge

@@ -6,7 +6,8 @@
 # power grid's M2 to M5 via stacks in the spine's north-west corner. The pins
 # move to the nearest free track at least PIN_EDGE_CLEARANCE from the partition, the wires of
 # every signal net under a marker and of the cells' nets around it are taken out, and the router
-# routes them again from the guides. The stage fails when markers remain.
+# routes them again from the guides. Markers that are still there after that get a second round,
+# in which the cells beside them move a few sites. The stage fails when markers remain.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -211,34 +212,142 @@ utl::info FLW 937 "route repair: [dict size $reroute] nets rerouted, [llength $m
 # The router can stop at a pin without an access point (DRT-1231) on a net that was not taken out.
 # That net's wires go too, and the route starts again.
 # The error's own message gives only its number, so the log is read for the pin.
-set attempts 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze_repair.log \
-                       -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  incr attempts
-  if { $attempts > 5 || ![regexp {Pin (\S+) does not have access point} $log -> pin_name] } {
-    utl::error FLW 940 "route repair: detailed route failed: $message"
-  }
-  set separator [string last / $pin_name]
-  set inst_name [string range $pin_name 0 [expr {$separator - 1}]]
-  set inst [report_object Inst $inst_name]
-  if { $inst eq "NULL" } {
-    utl::error FLW 941 "route repair: no instance for pin $pin_name"
-  }
-  set iterm [$inst findITerm [string range $pin_name [expr {$separator + 1}] end]]
-  set net [$iterm getNet]
-  utl::info FLW 942 "route repair: $pin_name without access, wires of [$net getName] taken out"
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
+proc route_again { report } {
+  set attempts 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze_repair.log \
+                         -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if { !$failed } {
+      return
+    }
+    incr attempts
+    if { $attempts > 5 || ![regexp {Pin (\S+) does not have access point} $log -> pin_name] } {
+      utl::error FLW 940 "route repair: detailed route failed: $message"
+    }
+    set separator [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$separator - 1}]]
+    set inst [report_object Inst $inst_name]
+    if { $inst eq "NULL" } {
+      utl::error FLW 941 "route repair: no instance for pin $pin_name"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$separator + 1}] end]]
+    set net [$iterm getNet]
+    utl::info FLW 942 "route repair: $pin_name without access, wires of [$net getName] taken out"
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
   }
 }
+route_again $report
 set left [read_markers $report]
+
+# Second round: cells beside a marker move
+# Run R2's repair rerouted 246 nets and ended with the same five markers where it started, three
+# of them spacings to the grid's M3 shapes beside cells' pins. Where markers remain, the standard
+# cells within REPAIR_HALO of each move REPAIR_SHIFT_SITES sites away from its centre, every other
+# cell held where it is, and the nets of the moved cells, the nets named by the markers and every
+# net whose wires cross a marker's halo are routed again.
+if { [llength $left] > 0 } {
+  utl::info FLW 943 "route repair: [llength $left] markers after the reroute, cells beside them move"
+  file copy -force $report $::env(REPORTS_DIR)/5_route_drc_repair1.rpt
+  global_route -start_incremental
+  set shift_sites $::env(REPAIR_SHIFT_SITES)
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set boxes {}
+  set movers [dict create]
+  foreach marker $left {
+    lassign $marker type layer x0 y0 x1 y1 sources
+    set west [expr {round($x0 * $dbu) - $halo}]
+    set south [expr {round($y0 * $dbu) - $halo}]
+    set east [expr {round($x1 * $dbu) + $halo}]
+    set north [expr {round($y1 * $dbu) + $halo}]
+    lappend boxes [list $west $south $east $north]
+    set centre [expr {($west + $east) / 2}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if { [$box xMax] < $west || [$box xMin] > $east || [$box yMax] < $south || [$box yMin] > $north } {
+        continue
+      }
+      if { [[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED" } {
+        continue
+      }
+      set step [expr {([$box xMin] + [$box xMax]) / 2 >= $centre ? 1 : -1}]
+      dict set movers $inst [expr {$step * $shift_sites * $site_width}]
+    }
+  }
+  if { [dict size $movers] == 0 } {
+    utl::warn FLW 944 "route repair: no movable cell beside the [llength $left] markers"
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $movers $inst] } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  dict for {inst offset} $movers {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $offset}] $y
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set reroute [dict create]
+  dict for {inst offset} $movers {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" } {
+        dict set reroute $net 1
+      }
+    }
+  }
+  foreach marker $left {
+    foreach source [lindex $marker 6] {
+      if { [regexp {^net:(.*)$} $source -> name] } {
+        set net [report_object Net $name]
+        if { $net ne "NULL" && ![$net isSpecial] } {
+          dict set reroute $net 1
+        }
+      }
+    }
+  }
+  # A net crosses a halo where one of its route guides does.
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $reroute $net] } {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set crossing 0
+      foreach area $boxes {
+        lassign $area west south east north
+        if { [$box xMax] >= $west && [$box xMin] <= $east && [$box yMax] >= $south && [$box yMin] <= $north } {
+          set crossing 1
+          break
+        }
+      }
+      if { $crossing } {
+        dict set reroute $net 1
+        break
+      }
+    }
+  }
+  foreach net [dict keys $reroute] {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  utl::info FLW 945 "route repair: [dict size $movers] cells moved, [dict size $reroute] nets rerouted"
+  route_again $report
+  set left [read_markers $report]
+}
+
 if { [llength $left] > 0 } {
   orfs_write_db $::env(RESULTS_DIR)/5_2_route_markers.odb
   utl::error FLW 938 "route repair: [llength $left] markers remain ($report, database 5_2_route_markers.odb)"
