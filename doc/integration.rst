@@ -137,8 +137,8 @@ contract's 172 +/- 10 ps at SS (section "Open items"). Since release 1.0 the par
 holds the contract re-derived from these pins, 187 ps at SS and 127 ps at FF, within which they
 all lie.
 
-``hclk`` is asynchronous to ``clk``. It needs no phase or frequency relation to ``clk``, and the two
-trees need no balance. The domains meet only at the crossings listed in ``signoff/sheki_eq.toml``:
+``hclk`` is asynchronous to ``clk``. It needs no phase relation to ``clk`` and runs at up to
+400 MHz, and the two trees need no balance. The domains meet only at the crossings listed in ``signoff/sheki_eq.toml``:
 
 - Core-register and table accesses use the four-phase handshake ``u_spine.u_ahb.u_handshake``.
   Its ``req`` and ``ack`` pass two-flop synchronizers, and its request and response words are held
@@ -179,16 +179,19 @@ the top's floorplan, and ``make bumps`` writes them again.
 Resets
 ------
 
-============ ========== ======= ================== =============================================
-Reset        Clock      Active  Minimum length     Release
-============ ========== ======= ================== =============================================
-``rst_n``    ``clk``    low     8 ``clk`` cycles   at any time, synchronized inside
-``hresetn``  ``hclk``   low     2 ``hclk`` cycles  synchronous to ``hclk``, in the AHB budget
-============ ========== ======= ================== =============================================
+============ ========== ======= ===================== ==========================================
+Reset        Clock      Active  Minimum length        Release
+============ ========== ======= ===================== ==========================================
+``rst_n``    ``clk``    low     8 ``clk`` cycles and  at any time, synchronized inside
+                                2 ``hclk`` cycles
+``hresetn``  ``hclk``   low     2 ``hclk`` cycles     synchronous to ``hclk``, in the AHB budget
+============ ========== ======= ===================== ==========================================
 
 The flops are reset synchronously, so each clock must run while its reset is low. Either reset
 may be asserted alone. From the cycle ``rst_n`` falls, every ``rx*_tready`` and ``idft_tvalid``
-is low, and ``tready`` rises no earlier than the fifth rising edge of ``clk`` after release.
+is low. In functional mode ``tready`` rises no earlier than the fifth rising edge of ``clk`` after
+release, in test mode the third. The minimum length of ``rst_n`` lets the fabric's synchronizer of
+``STATUS.CORE_RESET`` see the reset.
 ``hresetn`` drives ``hreadyout`` high and ``hresp`` to OKAY directly, and a transfer in the first
 cycle after its release is served. In test mode ``rst_n`` bypasses its synchronizer. The full
 behaviour is in the Sheki-EQ interface, section "Resets".

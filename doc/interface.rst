@@ -18,7 +18,7 @@ Port                        Dir   Width  Description
 =========================== ===== ====== ==========================================================
 ``clk``                     in    1      Core clock, 1.0 GHz
 ``rst_n``                   in    1      Core reset, active low, asynchronous assertion and release
-``hclk``                    in    1      Fabric clock, 400 MHz, asynchronous to ``clk``
+``hclk``                    in    1      Fabric clock, up to 400 MHz, asynchronous to ``clk``
 ``hresetn``                 in    1      Fabric reset, active low, released synchronously to ``hclk``
 ``rx<p>_bin_tvalid``        in    1      Bin stream of port p
 ``rx<p>_bin_tready``        out   1
@@ -134,9 +134,10 @@ Stream rules
 
 Blocks bind to sets by count. The first ``BLOCKS`` bin blocks of a port after set ``s`` began use
 set ``s``, the next ones set ``s + 1``, and so on. A port holds two bin blocks and one set. It
-accepts the header of set ``s + 1`` once the last block of set ``s`` has been read out of its
-buffers. Blocks of set ``s + 1`` wait in the bin buffer until that set's last estimate beat is
-written.
+loads set ``s + 1`` once the last block of set ``s`` has been read out of its buffers. Each
+stream's input register takes up to two beats ahead of the buffers, so the header of set
+``s + 1`` and the beat after it are taken as soon as set ``s`` is whole. Blocks of set ``s + 1``
+wait in the bin buffer until that set's last estimate beat is written.
 
 The eight input streams must progress independently: a source must never wait for a transfer on
 one stream before it offers data on another, and it must buffer any bin blocks beyond the two that
@@ -147,12 +148,13 @@ when all four ports hold it.
 
 A block starts once every port holds the first ``M/4 + 1`` beats of it, or the whole block if
 it ended sooner, and its whole estimate set. Its slots ``0`` to ``M/4 - 1`` are then issued.
-Slot ``M/4`` onward is issued once every port holds the whole block. A block whose ports disagree
+Slot ``M/4`` onward is issued once every port holds the whole block. A block longer than ``M/2``
+beats is whole at its ``tlast``, or where it is cut. A block whose ports disagree
 on ``PRB``, ``BLOCKS`` or ``BASE`` starts only once every port holds the whole block, since each
 port judges its first ``M/4 + 1`` beats by its own ``PRB``. With sources streaming without gaps, a 960-bin block starts exactly
 480 cycles after the previous one. A side is not used again for 8 cycles after the last slot of
 its block was issued, so back-to-back 1-PRB blocks (6 pairs) start 7 cycles apart on average.
-Blocks of 2 PRBs or more run back to back.
+Blocks of 2 PRBs or more of one set run back to back.
 
 ``CTRL.RUN`` must be 1 for a block to start. A block that has started always runs to its end.
 
@@ -181,19 +183,23 @@ Errors and their outcome
      - The block is read as ``M/2`` beats. Beats from ``L`` on read as zero and beats beyond
        ``M/2`` are ignored. Counted when the block is read.
      - ``COUNT_BIN_LENGTH``
-   * - Bin block of 512 beats without ``tlast``
-     - The block ends at 512 beats. Later beats up to ``tlast`` are accepted and dropped.
+   * - Bin block of ``BINS_PER_PORT/2`` beats (512) without ``tlast``
+     - The block ends there. Later beats up to ``tlast`` are accepted and dropped.
      - ``COUNT_BIN_LENGTH``
    * - Ports disagree on ``PRB``, ``BLOCKS`` or ``BASE`` of the block's set
      - Counted once for each block that starts so. The block uses port 0's ``PRB``, ``NVAR`` and
-       ``BASE`` on every port, and each port binds its own blocks with its own ``BLOCKS``.
+       ``BASE`` on every port, and each port binds its own blocks with its own ``BLOCKS``. Each
+       port's block is then read, zero-filled and judged for ``COUNT_BIN_LENGTH`` with port 0's
+       ``M``.
      - ``COUNT_MISMATCH``
    * - Zero denominator (no energy and ``NVAR`` of 0)
      - The pair is output as zero.
      - none
 
 Zero estimates make ``g`` and ``m`` zero, so with a nonzero ``NVAR`` such bins come out as zero.
-``NVAR`` is not compared between ports.
+``NVAR`` is not compared between ports, and port 0's is used. A header or estimate length error is
+counted when the port loads its set, so for set ``s + 1`` not before the last block of set ``s``
+has been read out.
 
 AHB-Lite register map
 ---------------------
@@ -211,7 +217,8 @@ Address    Name                  Access Domain   Description
 0x000      ``ID``                RO     fabric   0x5E4B_0100
 0x004      ``CTRL``              RW     fabric   bit 0 ``RUN`` (reset 0): blocks may start
 0x008      ``STATUS``            RO     fabric   bit 0 ``CORE_RESET``: core domain in reset; bit 1 ``BUSY``:
-                                                 a block is in flight
+                                                 a block is in flight, from the issue of its first slot
+                                                 until its last pair has left on ``idft_*``
 0x010      ``COUNT_BLOCKS``      RW     core     Blocks sent to the IDFT, 32 bits, wraps; a write clears it
 0x014      ``COUNT_MISMATCH``    RW     core     16 bits, saturates; a write clears it
 0x018      ``COUNT_BIN_LENGTH``  RW     core     16 bits, saturates, one count per port and block; a write clears it
@@ -232,7 +239,7 @@ The table SRAM has no write mask, so a word is written in two transfers: a write
 only loads a holding register in the fabric domain, and a write to the high half writes the whole
 word, with the holding register as its low half. A read of either half reads the word from the
 SRAM. Software therefore writes the low half first. The holding register is cleared by
-``hresetn``.
+``hresetn``. A low-half write that gets ERROR leaves it unchanged.
 
 The equalizer reads the table while it runs. A table access by AHB waits for the first core cycle
 in which the pipeline does not read the table. The pipeline reads the table only when it moves to
@@ -255,7 +262,7 @@ Resets
      - Minimum length
      - Effect of that reset alone
    * - ``rst_n``
-     - 8 ``clk`` cycles
+     - 8 ``clk`` cycles and 2 ``hclk`` cycles
      - The core domain is cleared: both buffers are emptied, blocks and sets in flight are
        discarded, the pipelines are emptied and the counters cleared. Every ``tready`` and
        ``idft_tvalid`` is low from the cycle ``rst_n`` falls. Table contents are kept. Transfers
@@ -265,13 +272,14 @@ Resets
      - The fabric domain is cleared: ``CTRL.RUN`` returns to 0, so no new block starts, and a
        pending access is dropped. ``hreadyout`` is high and ``hresp`` OKAY from the cycle
        ``hresetn`` falls. The core domain, the table and the counters are kept. A table write
-       that has already crossed to the core domain completes.
+       or counter clear that has already crossed to the core domain completes.
 
 ``rst_n`` may fall and rise at any time. It passes a two-flop synchronizer and reaches the spine
 and the four partitions over equal registered paths, so they leave reset in the same cycle. The
 minimum length covers the synchronizer, the distribution registers, the clock-gate latch and one
-clearing edge. Every clock gate is held open while its domain is in reset. ``tready`` rises no
-earlier than the fifth rising edge of ``clk`` after ``rst_n`` rises.
+clearing edge, and the fabric's synchronizer of ``STATUS.CORE_RESET``, which must see the reset.
+Every clock gate is held open while its domain is in reset. In functional mode ``tready`` rises no
+earlier than the fifth rising edge of ``clk`` after ``rst_n`` rises, in test mode the third.
 
 ``hresetn`` must be released synchronously to ``hclk``, as AMBA AHB-Lite defines, and meets the
 AHB input timing. It resets the fabric flops directly, so a transfer whose address phase is in the
