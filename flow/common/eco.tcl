@@ -1114,7 +1114,8 @@ if {[llength $new_cells] || [llength $::reclocked_nets]} {
   }
 
   # Wires left in place over a new cell would block its pins, since the router keeps every net that
-  # it does not route as it is. Signal nets with M1 or M2 shapes over the new cells are rerouted too.
+  # it does not route as it is. Signal and clock nets with M1 or M2 shapes over the new cells are
+  # rerouted too.
   set halo [$block micronsToDbu 0.2]
   set grid [$block micronsToDbu 2]
   set areas {}
@@ -1135,7 +1136,8 @@ if {[llength $new_cells] || [llength $::reclocked_nets]} {
   set segment [odb::dbWirePathShape]
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $reroute [$net getName]]} {
+    if {$wire eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] || \
+          [dict exists $reroute [$net getName]]} {
       continue
     }
     $paths begin $wire
@@ -1194,15 +1196,18 @@ if {[llength $new_cells] || [llength $::reclocked_nets]} {
   # Detailed routing
   # Every net keeps its guides, and the router routes the nets that have none of their wires left. It
   # can stop with DRT-1231 on a pin of a net that was not touched, or leave markers. The nets named
-  # there lose their wires too, and the router runs again. After ECO_ROUTE_ATTEMPTS such runs every
-  # signal wire is destroyed, the guides are kept, and the block is routed once more.
+  # there lose their wires too, clock nets among them, and the router runs again. After
+  # ECO_ROUTE_ATTEMPTS such runs every signal and clock wire is destroyed, the guides are kept, and
+  # the block is routed once more. In run R3's partition ECO the 46 markers that stood through three
+  # attempts lay on clock nets (the root and gated branches against the M1 and M2 rails), which
+  # lost no wires while only signal nets did.
   set markers $::env(REPORTS_DIR)/eco_route_drc.rpt
   set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
   proc destroy_wires {nets} {
     upvar 1 reroute reroute
     set count 0
     foreach net $nets {
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} {
         continue
       }
       if {[$net getWire] ne "NULL"} {
@@ -1219,7 +1224,7 @@ if {[llength $new_cells] || [llength $::reclocked_nets]} {
   set count -1
   for {set attempt 1} {$attempt <= $attempts + 1} {incr attempt} {
     if {$attempt > $attempts} {
-      puts "ECO: attempt $attempt destroys every signal wire and keeps the guides"
+      puts "ECO: attempt $attempt destroys every signal and clock wire and keeps the guides"
       destroy_wires [$block getNets]
     }
     file delete $markers
