@@ -54,6 +54,7 @@ $(1)_ECO_SLEW_FIX_MARGIN ?= $(ECO_SLEW_FIX_MARGIN)
 $(1)_ECO_PORT_SKEW ?= $(ECO_PORT_SKEW)
 $(1)_ECO_PLAIN_PORTS ?=
 $(1)_ECO_SINK_WINDOW ?=
+$(1)_ECO_SINK_REACH ?= $(ECO_SINK_REACH)
 $(1)_ECO_VARS ?=
 $(1)_ECO_INPUTS ?=
 $(1)_ECO_RUN = $$($(1)_ORFS) $$($(1)_ECO_VARS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl \
@@ -63,7 +64,7 @@ $(1)_ECO_RUN = $$($(1)_ORFS) $$($(1)_ECO_VARS) FLOW_VARIANT=eco run RUN_SCRIPT=$
 	ECO_RESIZE_FILE=$$(if $$(filter 1,$$($(1)_ECO_RESIZE)),$$($(1)_ECO_RESULTS)/eco_resizes.txt) \
 	ECO_HOLD_SHARED=$$($(1)_ECO_HOLD_SHARED) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$$($(1)_ECO_SLEW_MARGIN) ECO_SLEW_FIX_MARGIN=$$($(1)_ECO_SLEW_FIX_MARGIN) \
 	ECO_PORT_SKEW=$$($(1)_ECO_PORT_SKEW) "ECO_PLAIN_PORTS=$$($(1)_ECO_PLAIN_PORTS)" \
-	"ECO_SINK_WINDOW=$$($(1)_ECO_SINK_WINDOW)" ECO_SINK_WINDOW_MARGIN=$(ECO_SINK_WINDOW_MARGIN) ECO_SINK_WINDOW_LOADS=$(ECO_SINK_WINDOW_LOADS) ECO_SINK_REACH=$(ECO_SINK_REACH) ECO_SINK_CLOCK=$(ECO_SINK_CLOCK) ECO_PORT_SKEW_MARGIN=$(ECO_PORT_SKEW_MARGIN) ECO_RECLOCK_REACH=$(ECO_RECLOCK_REACH) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) \
+	"ECO_SINK_WINDOW=$$($(1)_ECO_SINK_WINDOW)" ECO_SINK_WINDOW_MARGIN=$(ECO_SINK_WINDOW_MARGIN) ECO_SINK_WINDOW_LOADS=$(ECO_SINK_WINDOW_LOADS) ECO_SINK_REACH=$$($(1)_ECO_SINK_REACH) ECO_SINK_CLOCK=$(ECO_SINK_CLOCK) ECO_PORT_SKEW_MARGIN=$(ECO_PORT_SKEW_MARGIN) ECO_RECLOCK_REACH=$(ECO_RECLOCK_REACH) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) \
 	ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLOW_RATIO=$(ECO_SLOW_RATIO) \
 	"ECO_DELAY_CELLS=$(ECO_DELAY_CELLS)" ECO_ROOM_WINDOW=$(ECO_ROOM_WINDOW) ECO_ROOM_DENSITY=$(ECO_ROOM_DENSITY) \
 	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS)
@@ -129,6 +130,11 @@ eq_port_ECO_HOLD_MARGIN = 0
 # The plan's window for the partition's sinks, 0.278 +/- 0.040 ns from the clock pin, about the
 # median that flat timing of run R1 read (276.4 ps after the pin): 38 ps before it and 41 ps after.
 eq_port_ECO_SINK_WINDOW = -38 41
+# The partition moves a register only to a leaf net within 15 um. In run R3 its window moved 29
+# registers up to 27.9 um, each for about 1 ps past the window's end, and the routed stage of one
+# leaf net that took four of them came out at 85.95 ps at FF, so receive inputs into them missed
+# hold by 4.78 ps after the ECO's route, which its hold step had met on estimates.
+eq_port_ECO_SINK_REACH = 15
 $(eval $(call level_eco,eq_port))
 
 # The partition's views from its ECO result, one corner a session, as eq_port-abstract writes them
