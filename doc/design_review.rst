@@ -456,22 +456,26 @@ Changes on findings C16 to C20
 ------------------------------
 
 These changes were made after release 1.0 and have not been reviewed in a round of their own. The
-runs that measure them are E7 and R2 (``runs/``).
+runs that measure them are E7, R2 and R3 (``runs/``).
 
 - C16: the contract is derived again from release run R1's routed top, 187 ps at SS and 127 ps at
   FF, in the partition's SDC, the plan and the clock plan page. R1's pins all lie within 4.7 ps
   of it (flat timing of run E7).
 - C17: no change. The balance step still judges the pins on placement estimates, at SS only.
-- C18: the partition's FF input hold budget lets spine inputs change 25 ps ahead of the mean (45 ps
-  of spread and 12 ps of derate, against 26 ps of clock-to-output and 6 ps of wire). The flow's
-  two-corner sessions keep the SS figures; the partition's ECO and sign-off judge the FF one.
-  R2's partition ECO put one delay cell on the reset input for it.
+- C18: the partition's FF hold budget takes 45 ps of spread and 12 ps of derate: spine inputs may
+  change 25 ps ahead of the mean (against 26 ps of clock-to-output and 6 ps of wire) and outputs
+  must hold 51 ps past it (less the 6 ps of wire). The flow's two-corner sessions keep the SS
+  figures; the partition's ECO and sign-off judge the FF ones. R2's partition ECO put one delay
+  cell on the reset input for it; R3's ECO put none on the ``sp_*`` outputs.
 - C19: the routed ECO of each level holds its registers inside a sink window about their median
   arrival at SS, by smaller drivers on early leaf nets and by moving registers to a leaf net
   inside the window. On R1's top (run E7) the spine's spread fell from 108.8 to 98.9 ps at SS.
   The partition's trunk-net register is moved by the partition's window; R2's partition, whose
-  tree spans 54 ps, needed no move. Flat skew of a whole design with both windows is not measured
-  yet.
+  tree spans 54 ps, needed no move. R3's partition tree spans 69.9 ps; its window moved 29
+  registers up to 27.9 um, and the routed ECO then missed hold at FF by 4.78 ps on receive inputs
+  into them, since the ECO times the moves on estimates and repairs hold only before its route.
+  With moves only within 15 um (10 registers) the same ECO met hold at FF by 0.34 ps.
+  Flat skew of a whole design with both windows is not measured yet.
 - C20: the top's ECO makes the HB port buffers of the scan inputs that drive partition pins BUFx4
   cells (run E7: flat setup on those inputs +60.5 ps and better). The partition's view still
   carries no transition limit on its inputs, so the top's sign-off still cannot see such a net,

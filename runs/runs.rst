@@ -349,3 +349,23 @@ routing overflow and DRC the router's violation count; both stay "not run" until
      - 0
      - 5 (3 on M3 against VSS, 2 on M6 at u_port0's edge)
      - 444,121 um global-routing wirelength
+   * - R3
+     - ``eq_port``
+     - ``make signoff`` from a clean clone on the shorter side loop (f8d3983) and the FF output budget of 51 ps; flow routed clean; its ECO failed on 46 clock-net markers, then by hand on ead4a9a routed clean and missed hold at FF by 4.78 ps; ECO rerun by hand on c4f05e8 (sink reach 15 um: 10 registers moved, 2 delay cells), then sign-off: SIGNOFF PASS
+     - +8.0 (sign-off)
+     - 0 (sign-off)
+     - +25.8 (ECO check)
+     - +0.34 (sign-off)
+     - 0
+     - 0 (sign-off DRC clean, LVS clean)
+     - 4,609.7 um2 cells, about 52.06%
+   * - R3
+     - ``sheki_eq``
+     - flow on R3's partition views: detailed route kept 2 markers from its 9th to its 25th iteration, both a short on M6 between ``u_port1``'s ``scan_out[0]`` net and the partition's VDD pin at its east edge; route repair round 1 (1 net) kept them, round 2 found no cell to move and rerouted 59 nets
+     - +13.56 (global route)
+     - 0 (global route)
+     - not read
+     - not read
+     - 0
+     - 2 (M6, at u_port1's east edge)
+     - 427,880 um global-routing wirelength

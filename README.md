@@ -29,9 +29,12 @@ at commit b5df3e7, whose checks the tagged commit keeps.
   reads the Sheki-EQ integration notes.
 
 The RTL is frozen at commit f5a4cbe: a later RTL change needs a reason from a report, a review or a
-failing test. One has been made since: the compensation's gain product and carry-propagate sum are
+failing test. Two have been made since. The compensation's gain product and carry-propagate sum are
 spread over its four output stages, with the latency unchanged, because each took a full period at
-SS in run T5.
+SS in run T5. The side flags and the sequencer's start decision each take one cycle less (commit
+f8d3983), because the bench's spacing check in the `sets` run read 1-PRB blocks 8.0 cycles apart
+on average and 2-PRB blocks of one set 12.455, where the interface gives 7 and 12; it reads 7.000
+and 12.000 since.
 
 ## Targets and results
 
@@ -66,26 +69,45 @@ on their typical-only views and are estimates.
 
 ## Since release 1.0
 
-Three changes since the tag answer findings C16, C18, C19 and C20 of the design review:
+Changes since the tag answer findings C16, C18, C19 and C20 of the design review and two faults
+found since:
 
 - The partition clock pin contract is 187 ps at SS and 127 ps at FF, the middle of what R1's
-  routed top delivered, and the partition's FF input hold budget lets spine inputs change 25 ps
-  ahead of the mean, for the 52.2 ps spread that R1 showed (constraints/eq_port.sdc).
+  routed top delivered. The partition's FF hold budget on its spine interface follows its own
+  recipe for a spine register 45 ps from the copy's mean: inputs may change 25 ps ahead of the
+  mean and outputs must hold 51 ps past it (constraints/eq_port.sdc, the plan's section
+  "Budgets").
 - The top's routed ECO makes the HB port buffers of the scan inputs that drive partition pins
   BUFx4 cells (`sheki_eq_ECO_PLAIN_PORTS` in `flow/eco.mk`).
 - The routed ECO of each level holds its registers of `clk` inside a sink window: early leaf nets
   take a smaller driver and registers outside move to a leaf net inside (`flow/common/eco.tcl`,
   the clock plan page).
+- The side flags and the sequencer's start decision each take one cycle less (commit f8d3983), so
+  1-PRB blocks start 7 cycles apart on average and 2-PRB blocks of one set run back to back, as the
+  interface's stream rules give (the bench's `sets` run measures both).
+- The top's route repair has a second round, which moves the cells beside a marker that the
+  reroute keeps, and the routed ECO reroutes clock nets that its markers name and takes the tree's
+  non-default rules off the clock nets before it routes.
 
-Run E7 (commit 0e56faf, on R1's top and partition) tried the two ECO changes: flat setup on the scan
-inputs went from -43.6 ps to +60.5 ps and better, the spine's spread from 108.8 to 98.9 ps at SS,
-and every clock pin lies within the new contract. Run R2, `make signoff` on a clean clone at commit
-0e56faf (its partition flow began at 78d6b1b, whose flow inputs are the same), gave SIGNOFF PASS for
-a new partition (setup +17.9 ps, hold +5.6 ps, a tree 54 ps wide, utilization 52.33%), but its top's
-flow failed: its detailed route and then its route repair left five markers (three on M3 against VSS
-in the spine, two on M6 where a spine net meets `u_port0`'s edge). `make signoff` of the current
-design therefore stops at the top's route, and the design has no top sign-off, flat timing or
-release since 1.0. The tag `v1.0` and the figures below remain those of R1.
+Run E7 (commit 0e56faf, on R1's top and partition) tried the ECO changes of the top: flat setup on
+the scan inputs went from -43.6 ps to +60.5 ps and better, the spine's spread from 108.8 to 98.9 ps
+at SS, and every clock pin lies within the new contract. Run R2 (commit 0e56faf) gave SIGNOFF PASS
+for a partition on the new contract, but its top's route kept five markers.
+
+Run R3, `make signoff` on a clean clone at commit f8d3983 (record in `runs/`), lays out the
+current RTL and budgets. Its partition's flow routes clean (setup +7.94 ps at SS in its final
+report). The partition's routed ECO failed twice in ways that commits ead4a9a (the ECO takes the
+clock tree's non-default rules off before its route, after 46 spacing markers on those nets) and
+c4f05e8 (the partition's sink window moves registers only within 15 um, after a hold miss of
+4.78 ps at FF behind registers moved up to 27.9 um) answer. Run by hand at c4f05e8 on R3's
+partition flow result, `make eq_port-eco-abstract` and the partition's `signoff run` then gave
+SIGNOFF PASS (27 checks; setup +8.0 ps at SS, hold +0.34 ps at FF, 4,609.7 um2 of cells). The top's flow, on the views of the partition's flow result, failed in its route: two
+markers, a short on M6 where `u_port1`'s `scan_out[0]` net meets the partition's VDD pin at its
+east edge, stood through the route and both rounds of its route repair. `make signoff` of the
+current design therefore fails at the top, and the design has no top sign-off, flat timing or own
+check since release 1.0.
+
+The tag `v1.0` and the figures above remain those of R1.
 
 ## Open items
 
@@ -105,18 +127,23 @@ its figure and cause. In short, for release 1.0 (R1) and, where measured, the cu
   contract of 172 and 118 ps and lie within the re-derived 187 and 127 ps +/- 10 ps. The top's
   balance step still judges the pins on placement estimates only and never at FF (finding C17).
 - Partition utilization is 52.57% in R1 and 52.33% in R2 against 52%.
-- The top's route of R2 keeps five markers that its route repair cannot clear (the run's record
-  has them over the layout); the cause is not yet known.
+- `make signoff` of the current design fails at the top (run R3): the top's route keeps a short on
+  M6 between a spine net and a partition's VDD pin at the partition's east edge, the kind of place
+  where R2's route also stopped, since the partition's pins keep only two M6 tracks from its supply
+  pins. The partition's ECO repairs hold only on estimates before its one route, which R3 missed
+  by 4.78 ps at FF until the sink window's reach was cut.
 - The design is larger than the requirements' estimate (189,378 cells against about 116,000); the
   plan gives the size per unit.
-- Mutants: the top's draw catches 30 of 30 and 19 of 20 (control), the partition's 28 of 30 and 18
-  of 20. The survivors change no specified behaviour that the bench can reach: the top's 96 and the
-  partition's 31 and 101 change the outputs only while they carry nothing (`idft_tdata` between
-  close pairs and after a core reset, the term outputs while `sp_term_valid` is low, which the
-  interface now leaves unspecified), 92 needs one bank read in five slots in a row where the slot
-  order has at most three, and 30 shows only when the pair assembly's `quarter` register powers up
-  at 0, which no input can load, so the first block after power-up from a zero state is untested.
-  Mutant 15 of the partition's draw is caught by the errors run's surplus estimate beats.
+- Mutants, on the RTL since commit f8d3983 (`make mutants` and the partition's `signoff run
+  --only mutants`): the top's draw catches 30 of 30 and 19 of 20 (control), the partition's 29 of
+  30 and 18 of 20. The survivors change no specified behaviour that the bench can reach: the top's
+  96 and the partition's 101 change the outputs only while they carry nothing (`idft_tdata` between
+  close pairs and after a core reset, the term outputs while `sp_term_valid` is low, which the interface leaves
+  unspecified), 92 needs one bank read in five slots in a row where the slot order has at most
+  three, and 25 lets side 0's flags rise while one of its writes is still held, which by reasoning
+  (not a proof) no input can show: no write of a side is held before its first flag rises, since
+  the side is not read while it fills, and a held write drains within four cycles, while the first
+  read that a full flag releases reaches the SRAM six cycles after the flag.
 - The flow's own drop analysis is off at both levels; `signoff`'s grid and ir checks judge the grid.
 - The design review's findings C16 to C20 (pin contract, balance step, boundary hold at FF, skew,
   scan-input slew) have no fix in release 1.0; C16, C18, C19 and C20 have changes since (section
