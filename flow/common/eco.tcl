@@ -1198,9 +1198,7 @@ if {[llength $new_cells] || [llength $::reclocked_nets]} {
   # can stop with DRT-1231 on a pin of a net that was not touched, or leave markers. The nets named
   # there lose their wires too, clock nets among them, and the router runs again. After
   # ECO_ROUTE_ATTEMPTS such runs every signal and clock wire is destroyed, the guides are kept, and
-  # the block is routed once more. In run R3's partition ECO the 46 markers that stood through three
-  # attempts lay on clock nets (the root and gated branches against the M1 and M2 rails), which
-  # lost no wires while only signal nets did.
+  # the block is routed once more.
   set markers $::env(REPORTS_DIR)/eco_route_drc.rpt
   set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 
