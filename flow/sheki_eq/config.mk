@@ -137,6 +137,9 @@ export DETAILED_ROUTE_END_ITERATION = 25
 export PIN_EDGE_CLEARANCE = 0.5
 # Receive pins keep two M6 tracks from the grid's straps at the west and east edges (pins.tcl).
 export PIN_STRAP_CLEARANCE = 0.128
+# M7 routing obstruction along every partition's west and east edges (edge_keepout.tcl), in um
+# into the partition and out of it.
+export EDGE_M7_KEEPOUT = 0.2 0.1
 export REPAIR_HALO = 1.0
 # Second round of the repair, for markers that the reroute keeps: the cells within REPAIR_HALO of
 # one move this many placement sites away from it.
@@ -158,7 +161,7 @@ $(TOP_RESULTS)/2_1_floorplan.odb: $(LEVEL_DIR)/tracks.tcl $(COMMON_DIR)/scan_swa
 $(TOP_RESULTS)/2_2_floorplan_macro.odb: $(LEVEL_DIR)/floorplan.tcl $(LEVEL_DIR)/apron.tcl
 $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(LEVEL_DIR)/pdn.tcl $(LEVEL_DIR)/notch_straps.tcl
 $(TOP_RESULTS)/3_2_place_iop.odb: $(LEVEL_DIR)/pins.tcl
-$(TOP_RESULTS)/5_1_grt.odb: $(LEVEL_DIR)/grt_layers.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(LEVEL_DIR)/grt_layers.tcl $(LEVEL_DIR)/edge_keepout.tcl
 $(TOP_RESULTS)/5_2_route.odb: $(LEVEL_DIR)/route_repair.tcl
 $(TOP_RESULTS)/3_3_place_gp.odb: $(COMMON_DIR)/scan_stitch.tcl
 $(TOP_RESULTS)/3_5_place_dp.odb: $(LEVEL_DIR)/release_region.tcl $(LEVEL_DIR)/repair_placed.tcl

@@ -5,6 +5,10 @@
 # a third of its tracks, so it keeps 15% instead.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
 
+# M7 stays free along the partitions' side edges (edge_keepout.tcl).
+source [file join [file dirname [info script]] edge_keepout.tcl]
+partition_edge_keepout
+
 # The legalization after the repairs of this stage keeps the table's apron padded (apron.tcl).
 source [file join [file dirname [info script]] apron.tcl]
 pad_table_apron
