@@ -69,6 +69,18 @@ $(1)_ECO_RUN = $$($(1)_ORFS) $$($(1)_ECO_VARS) FLOW_VARIANT=eco run RUN_SCRIPT=$
 	"ECO_DELAY_CELLS=$(ECO_DELAY_CELLS)" ECO_ROOM_WINDOW=$(ECO_ROOM_WINDOW) ECO_ROOM_DENSITY=$(ECO_ROOM_DENSITY) \
 	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS)
 
+# Routed pass: the hold step's estimate does not see the wires that the edit step's route gives
+# a moved register's clock pin or a new cell. In run R4 the top's first pass met hold at FF on its
+# estimate (+7.23 ps behind a delay cell in front of a register that the sink window had moved
+# 14.7 um onto another leaf net) and its routed result missed there by 9.19 ps. Where the first
+# pass's routed result misses at BC, its setup room, hold, verify and edit steps run once more on
+# that result and its own extraction, with no resize step, and the result is checked again.
+$(1)_ECO_ROUTED_RUN = $$($(1)_ECO_RUN) ECO_DATABASE=$$($(1)_ECO_RESULTS)/6_final.odb \
+	ECO_SPEF=$$($(1)_ECO_RESULTS)/6_final.spef ECO_RESIZE_FILE= \
+	ECO_SETUP_FILE=$$($(1)_ECO_RESULTS)/eco_setup_slack_routed.txt \
+	ECO_EDITS_FILE=$$($(1)_ECO_RESULTS)/eco_edits_routed.txt \
+	ECO_REFUSED_FILE=$$($(1)_ECO_RESULTS)/eco_refused_routed.txt
+
 .PHONY: $(1)-eco
 
 # Parasitics from sign-off must belong to this very database. Each step loads one corner: resizes
@@ -110,7 +122,24 @@ $$($(1)_ECO_STAMP): $$($(1)_ECO_SOURCE)/6_final.odb $(PROJECT_ROOT)/flow/common/
 	@for file in odb gds v sdc spef; do \
 	  test -s $$($(1)_ECO_RESULTS)/6_final.$$$$file || { echo "$(1)-eco: 6_final.$$$$file is missing"; exit 1; }; \
 	done
-	$$($(1)_ECO_RUN) RUN_LOG_NAME_STEM=6_eco_check_BC ECO_STEP=check CORNERS=BC
+	$$($(1)_ECO_RUN) RUN_LOG_NAME_STEM=6_eco_check_BC ECO_STEP=check CORNERS=BC || { \
+	  echo "$(1)-eco: the routed result misses at BC, so the routed pass runs on it"; \
+	  $$($(1)_ECO_ROUTED_RUN) RUN_LOG_NAME_STEM=6_eco_routed_slack ECO_STEP=slack CORNERS=WC || exit 1; \
+	  rm -f $$($(1)_ECO_RESULTS)/eco_refused_routed.txt; \
+	  for round in 1 2 3 4 5 6 7 8 9; do \
+	    test $$$$round -lt 9 || { echo "$(1)-eco: routed pass: delay cells still refused after eight rounds"; exit 1; }; \
+	    before=$$$$(cat $$($(1)_ECO_RESULTS)/eco_refused_routed.txt 2>/dev/null | wc -l); \
+	    $$($(1)_ECO_ROUTED_RUN) RUN_LOG_NAME_STEM=6_eco_routed_hold_$$$$round ECO_STEP=hold CORNERS=BC || exit 1; \
+	    $$($(1)_ECO_ROUTED_RUN) RUN_LOG_NAME_STEM=6_eco_routed_verify_$$$$round ECO_STEP=verify CORNERS=WC || exit 1; \
+	    test $$$$(cat $$($(1)_ECO_RESULTS)/eco_refused_routed.txt | wc -l) -gt $$$$before || break; \
+	  done; \
+	  $$($(1)_ECO_ROUTED_RUN) RUN_LOG_NAME_STEM=6_eco_routed_edit ECO_STEP=edit CORNERS=WC || exit 1; \
+	  $$($(1)_ORFS) $$($(1)_ECO_VARS) FLOW_VARIANT=eco do-6_report do-gds || exit 1; \
+	  for file in odb gds v sdc spef; do \
+	    test -s $$($(1)_ECO_RESULTS)/6_final.$$$$file || { echo "$(1)-eco: 6_final.$$$$file is missing"; exit 1; }; \
+	  done; \
+	  $$($(1)_ECO_RUN) RUN_LOG_NAME_STEM=6_eco_routed_check_BC ECO_STEP=check CORNERS=BC || exit 1; \
+	}
 	$$($(1)_ECO_RUN) RUN_LOG_NAME_STEM=6_eco_check_WC ECO_STEP=check CORNERS=WC
 	touch $$@
 endef
