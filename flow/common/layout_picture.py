@@ -437,9 +437,14 @@ def unit_picture(block, kind, title):
                     else "filter table SRAM"))
     if partitions:
         entries.append((PARTITION_COLOUR, "partition abstract"))
+    # The M7 keep-outs along the partitions' side edges (edge_keepout.tcl) are under 1 um wide.
+    edges = [box for box in blocked if box[2] - box[0] < 1.0]
     if blocked:
-        entries.append((KEEPOUT_COLOUR, "notch keep-out" if len(blocked) == 1
-                        else "keep-outs: notch, table pin band"))
+        label = ("notch keep-out" if len(blocked) - len(edges) == 1
+                 else "keep-outs: notch, table pin band")
+        if edges:
+            label += ", M7 at partition edges"
+        entries.append((KEEPOUT_COLOUR, label))
     for label, _, colour in pins:
         entries.append((colour, f"{label} pins {pin_counts[label]}"))
     if kind == "top":
@@ -470,7 +475,7 @@ def unit_picture(block, kind, title):
         scene.text(centre_x, centre_y - 0.6 * LINE_HEIGHT * scale,
                    f"{inst.getMaster().getName()} {inst.getOrient()}", 1)
     for box in blocked:
-        if abs(box[3] - die[3]) < 0.01:
+        if abs(box[3] - die[3]) < 0.01 and box not in edges:
             scene.text((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, "notch", 1)
 
     legend.draw(scene, die[0], die[1] - 3.0 - MARGIN * scale, scale)
