@@ -466,7 +466,8 @@ runs that measure them are E7, R2 and R3 (``runs/``).
   change 25 ps ahead of the mean (against 26 ps of clock-to-output and 6 ps of wire) and outputs
   must hold 51 ps past it (less the 6 ps of wire). The flow's two-corner sessions keep the SS
   figures; the partition's ECO and sign-off judge the FF ones. R2's partition ECO put one delay
-  cell on the reset input for it; R3's ECO put none on the ``sp_*`` outputs.
+  cell on the reset input for it; R3's ECO put none on the ``sp_*`` outputs. Flat timing of R3's
+  partition under R4's top reads the ``sp_*`` outputs at FF at +3.8 ps of hold and better.
 - C19: the routed ECO of each level holds its registers inside a sink window about their median
   arrival at SS, by smaller drivers on early leaf nets and by moving registers to a leaf net
   inside the window. On R1's top (run E7) the spine's spread fell from 108.8 to 98.9 ps at SS.
@@ -474,8 +475,12 @@ runs that measure them are E7, R2 and R3 (``runs/``).
   tree spans 54 ps, needed no move. R3's partition tree spans 69.9 ps; its window moved 29
   registers up to 27.9 um, and the routed ECO then missed hold at FF by 4.78 ps on receive inputs
   into them, since the ECO times the moves on estimates and repairs hold only before its route.
-  With moves only within 15 um (10 registers) the same ECO met hold at FF by 0.34 ps.
-  Flat skew of a whole design with both windows is not measured yet.
+  With moves only within 15 um (10 registers) the same ECO met hold at FF by 0.34 ps. R4's top
+  window moved 32 of 151 registers (up to 29.6 um), and its first routed result missed hold at FF
+  by 9.19 ps behind one of them; the ECO's routed pass now repairs such misses on the routed
+  result. Flat skew of the whole design with both windows (R3's partition, R4's top) is 106.7 ps
+  at SS and 110.7 ps at FF: 119 spine registers outside the top's window found no leaf net
+  within reach.
 - C20: the top's ECO makes the HB port buffers of the scan inputs that drive partition pins BUFx4
   cells (run E7: flat setup on those inputs +60.5 ps and better). The partition's view still
   carries no transition limit on its inputs, so the top's sign-off still cannot see such a net,

@@ -233,7 +233,8 @@ What R3 leaves open
 
 - The top's route keeps a short between a spine net and a partition's VDD pin on M6 at the
   partition's east edge, as R2 did; the partition's pins sit two M6 tracks from its supply pins.
-  A wider ``PIN_STRAP_CLEARANCE`` needs a new partition layout.
+  A wider ``PIN_STRAP_CLEARANCE`` needs a new partition layout. (Run R4's record reads the two
+  markers again and finds another cause: a via from an M7 track inside the partition's edge.)
 - ``make signoff`` of the current design therefore fails at the top, and there is no top sign-off,
   flat timing or own check of the current design.
 - The partition's ECO repairs hold only on estimates before its one route; R3's partition met hold

@@ -369,3 +369,23 @@ routing overflow and DRC the router's violation count; both stay "not run" until
      - 0
      - 2 (M6, at u_port1's east edge)
      - 427,880 um global-routing wirelength
+   * - R4
+     - ``sheki_eq``
+     - flow on R3's partition views from global routing on, with M7 kept free along the partitions' edges (a93d059): detailed route clean at its 13th iteration; final report read setup -40.8 ps at SS
+     - -40.8 (final report)
+     - -195.5 (final report)
+     - not read
+     - 0 misses (final report)
+     - 0
+     - 0
+     - 346,969 um detailed-route wirelength
+   * - R4
+     - ``sheki_eq``
+     - ECO on R3's partition ECO views: 125 resizes, 32 registers moved by the sink window, 17 delay cells, route clean in one attempt, BC hold -9.19 ps; routed pass (f3fdeb0, by hand): 8 delay cells, route clean, BC hold +5.80 ps; sign-off: SIGNOFF PASS
+     - +6.2 (sign-off)
+     - 0 (sign-off)
+     - +23.6 (sign-off)
+     - +5.8 (sign-off)
+     - 0
+     - 0 (sign-off DRC clean, LVS clean)
+     - 6,545.3 um2 cells

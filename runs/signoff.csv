@@ -16,16 +16,18 @@ eq_port,synth_cells,32697
 eq_port,timed_endpoints,13690
 eq_port,wire_length_um,207909
 sheki_eq,bench_block_cycles,480
-sheki_eq,cell_area_um2,6572.37
+sheki_eq,bench_small_block_cycles_1prb,7
+sheki_eq,bench_small_block_cycles_2prb,12
+sheki_eq,cell_area_um2,6545.33
 sheki_eq,core_area_um2,86892.1
 sheki_eq,die_area_um2,86892.1
 sheki_eq,excepted_endpoints,518
 sheki_eq,exceptions,11
-sheki_eq,hold_slack_ns,0.005206
+sheki_eq,hold_slack_ns,0.005799
 sheki_eq,max_delays_ns,6.35
 sheki_eq,period_ns,1
-sheki_eq,power_mw,222.018
-sheki_eq,setup_slack_ns,0.001899
-sheki_eq,synth_cells,41619
+sheki_eq,power_mw,221.443
+sheki_eq,setup_slack_ns,0.006168
+sheki_eq,synth_cells,41238
 sheki_eq,timed_endpoints,26189
-sheki_eq,wire_length_um,362224
+sheki_eq,wire_length_um,347298

@@ -38,34 +38,37 @@ and 12.000 since.
 
 ## Targets and results
 
-Every figure comes from the release run R1 (commit 87a0f60). Its partition and top reproduce runs
-P9 with its ECO E3 and T13 with its ECO E5 exactly: their netlists, views and sign-off figures are equal. Sign-off figures come from
+The third column comes from the release run R1 (commit 87a0f60), whose partition and top
+reproduce runs P9 with its ECO E3 and T13 with its ECO E5 exactly: their netlists, views and
+sign-off figures are equal. The fourth comes from the current design: run R3's partition (its
+flow in R3's `make signoff` at commit f8d3983, its routed ECO at c4f05e8) and run R4's top (commits
+a93d059 and f3fdeb0, on R3's partition; section "Since release 1.0"). Sign-off figures come from
 `signoff run` with extracted parasitics; flat figures from `flow/checks/flat_timing.sh` on the
 sign-off runs' netlists and parasitics (both levels, SPEF per copy). Paths through the SRAMs rest
 on their typical-only views and are estimates.
 
-| Target | Specification | Measured in R1 |
-|---|---|---|
-| Throughput, 960-bin blocks | 480 cycles a block | 480 (`FIGURE block_cycles`, top sign-off bench) |
-| Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches | pass; top 30 of 30 and 19 of 20 mutants; partition 98.27% and 98.24%, 28 of 30 and 18 of 20 |
-| Partition sign-off | PASS | PASS, 28 checks |
-| Top sign-off | PASS | PASS, 29 checks |
-| Setup / hold at sign-off | 0 | partition +6.2 ps SS / +0.55 ps FF; top +1.9 ps SS / +5.2 ps FF |
-| Setup WNS, flat, SS func / shift | 0 | -43.6 ps at SS func (5 endpoints, scan inputs into `u_port1` and `u_port3`; open) / +68.0 ps |
-| Hold WNS, flat, SS / FF | 0 | +24.1 ps / +2.7 ps |
-| Core insertion delay, flat, every flop and SRAM clock pin | at most 595 ps | 525.6 ps at SS, 350.1 ps at FF |
-| Core skew, flat | at most 100 ps | 115.5 ps at SS and 106.3 ps at FF (open) |
-| Partition clock pin latency, flat | the contract, each within 10 ps: 172 / 118 ps (SS / FF) in R1, 187 / 127 ps since | 183.0 to 190.8 ps at SS, 122.5 to 130.9 ps at FF (open against 172 / 118 ps, inside 187 / 127 ps) |
-| Hold cells | under 10% of cell area | partition 6.57%; top 2.59% |
-| SLVT share of cells | at most 25% | partition 11.44%; top 6.71%; whole design 10.35% |
-| Partition utilization | 52% | 52.57% (open) |
-| Plain channels | at most 12 um | partition 5.67 um; top 5.13 um |
-| Static IR drop, 3 mW a 128x64 SRAM, 4 mW the table | 3% in total: 0.75% partition, 2.25% top | 0.557% partition (49.0 mW); 1.33% top at the bumps (222.0 mW) |
-| Routing, DRC and LVS | clean | clean at both levels, LVS without shorts or opens |
-| Scan shift through every chain | pass | 4 of 4 partition chains, 20 of 20 top chains (16 through the partitions, 17,547 flops) |
-| No control output unknown after each reset | none | none, 132 checks |
-| Cell count | about 116,000 | partition 36,496; top 43,394; whole design 189,378 |
-| Die / partition outline | at most 87,000 um2 / 17,500 um2 | partition 134.784 x 129.6 um (17,468 um2); top 335.232 x 259.2 um (86,892 um2) |
+| Target | Specification | Measured in R1 (v1.0) | Current design: R3 partition, R4 top |
+|---|---|---|---|
+| Throughput, 960-bin blocks | 480 cycles a block | 480 (`FIGURE block_cycles`, top sign-off bench) | 480; 1-PRB blocks 7 cycles apart, 2-PRB blocks 12 (`FIGURE`s of the top's sign-off bench) |
+| Bench, gate-level runs, coverage, mutants | pass; 90% lines and branches | pass; top 30 of 30 and 19 of 20 mutants; partition 98.27% and 98.24%, 28 of 30 and 18 of 20 | pass; top 30 of 30 and 19 of 20 mutants, 98.82% and 98.17%; partition 98.27% and 98.24%, 29 of 30 and 18 of 20 |
+| Partition sign-off | PASS | PASS, 28 checks | PASS, 27 checks (R3) |
+| Top sign-off | PASS | PASS, 29 checks | PASS, 28 checks (R4) |
+| Setup / hold at sign-off | 0 | partition +6.2 ps SS / +0.55 ps FF; top +1.9 ps SS / +5.2 ps FF | partition +8.0 ps SS / +0.34 ps FF; top +6.2 ps SS / +5.8 ps FF |
+| Setup WNS, flat, SS func / shift | 0 | -43.6 ps at SS func (5 endpoints, scan inputs into `u_port1` and `u_port3`; open) / +68.0 ps | +0.8 ps / +53.0 ps |
+| Hold WNS, flat, SS / FF | 0 | +24.1 ps / +2.7 ps | +23.6 ps / -7.0 ps (19 receive inputs into the partitions; open) |
+| Core insertion delay, flat, every flop and SRAM clock pin | at most 595 ps | 525.6 ps at SS, 350.1 ps at FF | 513.9 ps at SS, 350.0 ps at FF |
+| Core skew, flat | at most 100 ps | 115.5 ps at SS and 106.3 ps at FF (open) | 106.7 ps at SS and 110.7 ps at FF (open) |
+| Partition clock pin latency, flat | the contract, each within 10 ps: 172 / 118 ps (SS / FF) in R1, 187 / 127 ps since | 183.0 to 190.8 ps at SS, 122.5 to 130.9 ps at FF (open against 172 / 118 ps, inside 187 / 127 ps) | 171.6 to 178.2 ps at SS, 114.5 to 121.2 ps at FF (`u_port0` and `u_port1` outside 187 / 127 ps +/- 10; open) |
+| Hold cells | under 10% of cell area | partition 6.57%; top 2.59% | partition 5.99%; top 2.72% |
+| SLVT share of cells | at most 25% | partition 11.44%; top 6.71%; whole design 10.35% | partition 12.30%; top 6.66%; whole design 10.99% |
+| Partition utilization | 52% | 52.57% (open) | 52.06% (open) |
+| Plain channels | at most 12 um | partition 5.67 um; top 5.13 um | partition 6.75 um; top 5.13 um |
+| Static IR drop, 3 mW a 128x64 SRAM, 4 mW the table | 3% in total: 0.75% partition, 2.25% top | 0.557% partition (49.0 mW); 1.33% top at the bumps (222.0 mW) | 0.533% partition (48.9 mW); 1.33% top at the bumps (221.4 mW) |
+| Routing, DRC and LVS | clean | clean at both levels, LVS without shorts or opens | clean at both levels, LVS without shorts or opens |
+| Scan shift through every chain | pass | 4 of 4 partition chains, 20 of 20 top chains (16 through the partitions, 17,547 flops) | 4 of 4 partition chains, 20 of 20 top chains (17,547 flops) |
+| No control output unknown after each reset | none | none, 132 checks | none, 132 checks |
+| Cell count | about 116,000 | partition 36,496; top 43,394; whole design 189,378 | partition 35,670; top 43,104; whole design 185,784 |
+| Die / partition outline | at most 87,000 um2 / 17,500 um2 | partition 134.784 x 129.6 um (17,468 um2); top 335.232 x 259.2 um (86,892 um2) | unchanged |
 
 ## Since release 1.0
 
@@ -88,52 +91,64 @@ found since:
 - The top's route repair has a second round, which moves the cells beside a marker that the
   reroute keeps, and the routed ECO reroutes clock nets that its markers name and takes the tree's
   non-default rules off the clock nets before it routes.
+- The top's router keeps off M7 along the partitions' west and east edges
+  (`flow/sheki_eq/edge_keepout.tcl`): a partition pin reached from an M7 track just inside the edge
+  could come down to M6 again only on the end of a supply strap, which is where runs R2 and R3
+  stopped.
+- Where the routed ECO's result misses hold at FF, a routed pass runs its hold repair once more on
+  that result and its own extraction (`flow/eco.mk`), since the first pass chooses its delay cells
+  on estimates from before its route.
 
 Run E7 (commit 0e56faf, on R1's top and partition) tried the ECO changes of the top: flat setup on
 the scan inputs went from -43.6 ps to +60.5 ps and better, the spine's spread from 108.8 to 98.9 ps
 at SS, and every clock pin lies within the new contract. Run R2 (commit 0e56faf) gave SIGNOFF PASS
 for a partition on the new contract, but its top's route kept five markers.
 
-Run R3, `make signoff` on a clean clone at commit f8d3983 (record in `runs/`), lays out the
-current RTL and budgets. Its partition's flow routes clean (setup +7.94 ps at SS in its final
-report). The partition's routed ECO failed twice in ways that commits ead4a9a (the ECO takes the
-clock tree's non-default rules off before its route, after 46 spacing markers on those nets) and
-c4f05e8 (the partition's sink window moves registers only within 15 um, after a hold miss of
-4.78 ps at FF behind registers moved up to 27.9 um) answer. Run by hand at c4f05e8 on R3's
-partition flow result, `make eq_port-eco-abstract` and the partition's `signoff run` then gave
-SIGNOFF PASS (27 checks; setup +8.0 ps at SS, hold +0.34 ps at FF, 4,609.7 um2 of cells). The top's flow, on the views of the partition's flow result, failed in its route: two
-markers, a short on M6 where `u_port1`'s `scan_out[0]` net meets the partition's VDD pin at its
-east edge, stood through the route and both rounds of its route repair. `make signoff` of the
-current design therefore fails at the top, and the design has no top sign-off, flat timing or own
-check since release 1.0.
+Run R3 (`make signoff` on a clean clone at commit f8d3983) and run R4 (its top again) lay out the
+current RTL and budgets; their records are in `runs/`. R3's partition flow routed clean. Its
+routed ECO failed twice in ways that commits ead4a9a (the clock tree's non-default rules come off
+before the ECO's route) and c4f05e8 (the partition's sink window moves registers only within
+15 um) answer; run by hand at c4f05e8, the ECO and the partition's `signoff run` gave SIGNOFF PASS
+(27 checks; setup +8.0 ps at SS, hold +0.34 ps at FF). R3's top stopped in its route on a short
+where a via from an M7 track just inside `u_port1`'s east edge landed on a partition supply strap.
+R4 ran the top again on R3's partition in R3's clone: its flow from global routing with the M7
+keep-out (commit a93d059), whose route ended clean at its 13th iteration; its routed ECO, whose
+first pass missed hold at FF by 9.19 ps behind a register that the sink window had moved and whose
+routed pass (commit f3fdeb0, run by hand from the make rule's shell line) put 8 delay cells in and
+met hold by 5.80 ps; and its `signoff run`: SIGNOFF PASS (28 checks; setup +6.2 ps at SS, hold
++5.8 ps at FF). Both levels of the current design are therefore signed off, but not by one `make
+signoff` at one commit. The project's own checks on R3 and R4 leave two items open: flat timing
+(hold -7.0 ps at FF on receive inputs into the partitions, core skew, and two partition clock pins
+early against their contract) and the partition's utilization (52.06%). Flat timing reads the
+`sp_*` outputs at FF at +3.8 ps of hold and better.
 
-The tag `v1.0` and the figures above remain those of R1.
+The tag `v1.0` remains on R1.
 
 ## Open items
 
 Every miss of a sign-off check and of the project's own checks stands in `signoff/pending` with
-its figure and cause. In short, for release 1.0 (R1) and, where measured, the current design:
+its figure and cause. In short, for the current design (R3's partition, R4's top):
 
-- Flat setup misses by 43.6 ps at SS in `func` on five scan inputs into `u_port1` and `u_port3`
-  in R1, because the top's port buffers on those inputs are HB delay cells whose 303 ps slew the
-  partition's timing view can't see. The top's ECO now makes them BUFx4 cells; run E7 read
-  +60.5 ps and better there, and -0.3 ps on one rx input of `u_port3` (R1: +0.4 ps), the
-  partition's stream budget behind the top's HB port buffer, which has no fix yet.
-- Core skew is 115.5 ps at SS and 106.3 ps at FF in R1 against 100 ps. With the sink window E7
-  read 109.9 ps at SS and 97.6 ps at FF, the SS figure set by one partition register on a trunk
-  net that the partition's own window moves; R2's partition tree spans 54 ps, but flat skew of a
-  whole design with both windows is not measured yet.
-- R1's partition clock pins (183.0 to 190.8 ps at SS, 122.5 to 130.9 ps at FF) missed the old
-  contract of 172 and 118 ps and lie within the re-derived 187 and 127 ps +/- 10 ps. The top's
-  balance step still judges the pins on placement estimates only and never at FF (finding C17).
-- Partition utilization is 52.57% in R1 and 52.33% in R2 against 52%.
-- `make signoff` of the current design fails at the top (run R3): the top's route keeps a short on
-  M6 between a spine net and a partition's VDD pin at the partition's east edge, the kind of place
-  where R2's route also stopped, since the partition's pins keep only two M6 tracks from its supply
-  pins. The partition's ECO repairs hold only on estimates before its one route, which R3 missed
-  by 4.78 ps at FF until the sink window's reach was cut.
-- The design is larger than the requirements' estimate (189,378 cells against about 116,000); the
-  plan gives the size per unit.
+- Flat hold misses by 7.0 ps at FF on 19 receive inputs into the partitions (worst
+  `rx3_est_tvalid` into `u_port3`'s estimate input register; the rx inputs read -1.9 ps at
+  `u_port1`, -0.7 ps at `u_port2` and +1.2 ps at `u_port0`). Each level meets hold alone: the
+  partition's sign-off reads +0.34 ps at FF, since its ECO repairs hold with no margin, and flat
+  timing reads these paths inside the copies a few ps worse. No fix has been made yet. Flat setup
+  meets (+0.8 ps at SS); R1 missed it by 43.6 ps on scan inputs behind HB port buffers, which the
+  top's ECO now makes BUFx4 cells.
+- Core skew is 106.7 ps at SS and 110.7 ps at FF against 100 ps (R1: 115.5 and 106.3 ps). The
+  partitions' flops span 69.9 ps; the spine's span 106.7 ps at SS, since the top's sink window
+  moved 32 of the 151 spine registers outside its window and found no leaf net within reach for
+  the rest.
+- The clock pins of `u_port0` and `u_port1` arrive 13.6 to 15.4 ps early at SS and 10.3 to 12.5 ps
+  early at FF against the contract of 187 and 127 ps +/- 10 ps (`u_port2` and `u_port3` lie
+  within). The top's balance step judges the pins on placement estimates only and never at FF
+  (finding C17).
+- Partition utilization is 52.06% against 52% (R1 52.57%).
+- Both levels are signed off, but not by one `make signoff`: R4 ran the top step by step on R3's
+  partition, and a fresh `make signoff` at the current commit has not run.
+- The design is larger than the requirements' estimate (185,784 cells against about 116,000; R1
+  189,378); the plan gives the size per unit.
 - Mutants, on the RTL since commit f8d3983 (`make mutants` and the partition's `signoff run
   --only mutants`): the top's draw catches 30 of 30 and 19 of 20 (control), the partition's 29 of
   30 and 18 of 20. The survivors change no specified behaviour that the bench can reach: the top's
@@ -170,7 +185,7 @@ idle machine.
 | `make eq_port-check` | holds the placed partition to the floorplan and scan targets |
 | `make early` | `signoff run --early` on both levels |
 | `make bumps` | regenerates the top's bump feed points (`signoff/sheki_eq.power.toml`) from its floorplan |
-| `make eq_port-eco`, `make sheki_eq-eco` | a level's routed ECO, into `build/NAME/results/asap7/NAME/eco`; `make eq_port-eco-abstract` writes the partition's views from it |
+| `make eq_port-eco`, `make sheki_eq-eco` | a level's routed ECO, into `build/NAME/results/asap7/NAME/eco`, with a routed pass where its first routed result misses hold at FF; `make eq_port-eco-abstract` writes the partition's views from it |
 | `make signoff` | both levels to GDS, views and their routed ECO, `signoff run` in full on each ECO result, then the project's own checks (`flow/signoff.sh`); the partition's ECO and sign-off run beside the top's flow, and each step's log goes to `build/signoff-logs/` |
 | `make checks` | the project's own checks alone, on what is built |
 
