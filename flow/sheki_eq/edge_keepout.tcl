@@ -7,10 +7,10 @@
 # to M6 again on another hole in the obstruction, and the only ones near it are the supply straps'
 # ends. In run R3 the net of u_port1's scan_out[0] did so: its via down from the M7 track 32 nm
 # inside the east edge landed on the end of a VDD or VSS strap in every iteration from the 9th to
-# the 25th, and both rounds of the route repair kept the short. Run R2's two M6 markers lay at
-# u_port0's east edge in the same way, and run T9's short at sp_m_lo_re[59] touched a strap just
-# inside the outline. Reached on M6 from outside, as every other edge pin of run R3 was, a pin
-# needs no M7 there.
+# the 25th, and both rounds of the route repair kept the short. Run R2's two M6 markers also lay
+# at a partition's east edge (u_port0's), and run T9's short at sp_m_lo_re[59] touched a strap just
+# inside the outline; neither was read for an M7 via. Reached on M6 from outside, as every other
+# edge pin of run R3 was, a pin needs no M7 there.
 #
 # A routing obstruction on M7 covers every partition's west and east edges, EDGE_M7_KEEPOUT
 # gives its reach into the partition and out of it in um: 0.2 covers the three M7 tracks inside

@@ -72,7 +72,7 @@ on their typical-only views and are estimates.
 
 ## Since release 1.0
 
-Changes since the tag answer findings C16, C18, C19 and C20 of the design review and two faults
+Changes since the tag answer findings C16, C18, C19 and C20 of the design review and faults
 found since:
 
 - The partition clock pin contract is 187 ps at SS and 127 ps at FF, the middle of what R1's
@@ -93,8 +93,8 @@ found since:
   non-default rules off the clock nets before it routes.
 - The top's router keeps off M7 along the partitions' west and east edges
   (`flow/sheki_eq/edge_keepout.tcl`): a partition pin reached from an M7 track just inside the edge
-  could come down to M6 again only on the end of a supply strap, which is where runs R2 and R3
-  stopped.
+  could come down to M6 again only on the end of a supply strap, which is where run R3's route
+  stopped (two of run R2's five markers lay at a partition's east edge too, but were not read so).
 - Where the routed ECO's result misses hold at FF, a routed pass runs its hold repair once more on
   that result and its own extraction (`flow/eco.mk`), since the first pass chooses its delay cells
   on estimates from before its route.
