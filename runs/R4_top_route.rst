@@ -16,8 +16,9 @@ was run again, on 12 threads as in R3:
   sheki_eq-eco`` prints for it, then the WC check, and the ECO's stamp set by hand;
 - the top's ``signoff run`` (12 threads, ``--record``) and ``make checks`` (``flow/checks/own_checks.sh``).
 
-The clone was moved to a93d059 and then f3fdeb0 with ``git pull``. Between c4f05e8 and those
-commits only documents, the top's route hooks and ``flow/eco.mk`` changed, and
+The clone was moved to a93d059 with ``git pull``; ``flow/eco.mk`` of f3fdeb0 was copied into it
+just before that commit, whose content is the same. Between c4f05e8 and those commits only
+documents, the top's route hooks and ``flow/eco.mk`` changed, and
 ``flow/common/eco.tcl`` by a comment (commit 1e3e46d); its date was set back, so that make did not
 run the partition's ECO again for a comment. R4 is therefore not one ``make signoff``: a fresh
 ``make signoff`` at f3fdeb0 would run the partition again, whose inputs are R3's.
